@@ -14,6 +14,11 @@ GROWTH_ALLOWANCE = 1.25      # the placed design may grow by this much before ro
 ASPECT = 3.5
 ASPECT_TOLERANCE = 0.05
 MIN_CORE_WIDTH = 2940.0
+
+# FROZEN OUTLINE
+# Fixed at RTL freeze for both revisions (lower left and upper right corners, um).
+FROZEN_DIE = (0.0, 0.0, 3009.12, 876.96)
+FROZEN_CORE = (10.08, 11.34, 2999.04, 865.62)
 SRAM_SPACING = 5.0
 CENTRE_GAP = 80.0
 PIN_HALO = 10.0
@@ -154,6 +159,10 @@ def check_outline(layout, sizes):
         return None
     core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows)]
     width, height = core[2] - core[0], core[3] - core[1]
+    for name, found, frozen in (("die", layout["die"], FROZEN_DIE), ("core", core, FROZEN_CORE)):
+        report(all(abs(a - b) < 0.0005 for a, b in zip(found, frozen)),
+               f"{name} ({' '.join(f'{v:.2f}' for v in found)}) is the frozen outline "
+               f"({' '.join(f'{v:.2f}' for v in frozen)})")
     aspect = width / height
     report(width >= MIN_CORE_WIDTH, f"core width {width:.1f} um is at least {MIN_CORE_WIDTH:.0f} um")
     report(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
