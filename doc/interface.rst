@@ -396,13 +396,13 @@ been acknowledged, so it is always the last Bulk-IN packet of a capture.
      - Content
    * - 0
      - Bits 7:0 0x53 (status marker). Bits 11:8 end reason: 1 STOP, 2
-       LENGTH, 3 OVERRUN, 4 RESET. Bit 12 OVERRUN (sticky). Bit 13
-       TRIGGERED. Bit 14 ARM_REFUSED, an ARM was refused since the last
-       status packet. Bit 15 CONFIG_REJECTED, a configuration packet was
+       LENGTH, 3 OVERRUN (base revision only), 4 RESET. Bit 12 OVERRUN
+       (sticky). Bit 13 TRIGGERED. Bit 14 ARM_REFUSED, an ARM was refused
+       since the last status packet. Bit 15 CONFIG_REJECTED, a configuration packet was
        discarded since the last status packet. Bit 16 trigger sample (0 or
        1 within its word). Bits 31:17 zero.
    * - 1
-     - Number of blocks sent in this capture
+     - Number of blocks sent in this capture, dropped blocks not counted
    * - 2
      - Trigger time stamp, bits 31:0
    * - 3
@@ -421,6 +421,24 @@ Word 6 is even, because kept samples enter blocks in pairs. For a full
 last block it is 8,064 divided by the channel count (504, 672, 1,008,
 2,016, 4,032 or 8,064), and it is 0 for a capture that never triggered or
 ended by a reset.
+
+In the base revision an overrun ends the capture with end reason OVERRUN.
+In the ECO revision the capture goes on and drops blocks, as the
+specification describes under Overrun in the ECO revision, and the status
+packet reads as follows:
+
+- The end reason is STOP, LENGTH or RESET, never OVERRUN.
+- OVERRUN is set by the first dropped block of the capture. A block that
+  opens after the LENGTH's last block is not part of the capture and does
+  not set it.
+- Word 1 counts the written blocks that were sent.
+- Word 6 gives the valid samples of the last written block. It is a full
+  block's count when the capture ends by LENGTH, or by STOP while the open
+  block holds no sample or is being dropped.
+- The trigger and first-block time stamps are as in the base revision,
+  because the kept blocks and the trigger block are never dropped.
+- The status packet carries no total of lost blocks. The host sums the
+  spare bytes, or uses the time stamps, as the specification describes.
 
 Protocol layer
 ==============
@@ -1005,6 +1023,44 @@ register, buffer or packet.
        end reason RESET, the ring starts empty, and the status packet,
        with a block count of 0, is sent once the link is up and the host
        asks for it.
+   * - ECO revision: ``ring_room`` rises while a dropped block is open
+     - The block stays dropped to its end. The next block that opens is
+       written, with the count of the gap in its spare byte.
+   * - ECO revision: STOP while a dropped block is open, or in the cycle in
+       which a dropped block opens
+     - The capture ends at the end of that block. Its remaining words are
+       padded and not written, and the last written block, before the gap,
+       is the capture's last. The status packet reports STOP with OVERRUN
+       set and a full block's count in word 6. The blocks dropped after the
+       last written block are reported in no header, and the status packet
+       does not give their number.
+   * - ECO revision: STOP in the cycle in which the first block after a gap
+       opens
+     - That block is written and padded like any block under STOP and is
+       the capture's last. Its spare byte holds the count of the gap, and
+       word 6 counts its samples.
+   * - ECO revision: the LENGTH's last blocks dropped
+     - The capture ends at the opening of the first block past LENGTH, as
+       without drops. The status packet reports LENGTH with OVERRUN set and
+       a full block's count in word 6. The blocks dropped after the last
+       written block are reported in no header.
+   * - ECO revision: ``sample_rst_n`` while blocks are being dropped
+     - As in mid-burst. Every written block whose pointer step crossed
+       before the freeze is sent, then the status packet with end reason
+       RESET, valid samples 0 and the count of the blocks sent. OVERRUN is
+       set when ``sample_rst_n`` falls 60 ns or more after the end of the
+       ``sample_clk`` cycle in which the first dropped block opened, and
+       may read either way when it falls earlier, because the update that
+       carries it may not have crossed. The lost-block count is discarded.
+   * - ECO revision: ``pipe_rst_n`` while blocks are being dropped
+     - As in mid-burst. The sample side builds the final record itself, so
+       OVERRUN is set exactly when a block was dropped up to the cycle in
+       which the sample side sees the link reset. The status packet, with a
+       block count of 0, is sent once the link is up.
+   * - ECO revision: both resets while blocks are being dropped
+     - The block returns to its power-on state, as in the base revision.
+       The lost-block count and OVERRUN are cleared, and the next capture's
+       blocks start with spare byte 0.
    * - ``pipe_rst_n`` during a frame on the controller port
      - ``ctrl_rx_valid`` falls at once and the frame is not finished.
        After the reset the bridge takes the next word from the controller

@@ -314,7 +314,8 @@ return to their reset values because they are in the sample domain.
 
 The status record of such a capture is completed on the link side,
 because the sample side has lost it. The link side takes the last record
-it received (sent at the ARM and at the trigger), sets end reason RESET,
+it received (sent at the ARM, at the trigger and, in the ECO revision, at
+the first dropped block), sets end reason RESET,
 and adds the block count and first time stamp that it keeps itself. So
 TRIGGERED and the trigger time stamp are as last received, and the valid
 samples are 0. A sample reset before the trigger ends the capture the same
@@ -471,8 +472,8 @@ Capture states
        sent. The state then returns to IDLE and hands the status record to
        the link side.
 
-A capture ends by STOP, by reaching its length, by an overrun or by a
-reset.
+A capture ends by STOP, by reaching its length, by a reset or, in the
+base revision only, by an overrun.
 
 Block format
 ------------
@@ -487,8 +488,9 @@ data words.
    * - Word
      - Content
    * - 0
-     - Bits 31:24 spare byte (zero in the base revision), bits 23:0 time
-       stamp bits 23:0 of the block's first kept sample
+     - Bits 31:24 spare byte, bits 23:0 time stamp bits 23:0 of the
+       block's first kept sample. The spare byte is zero in the base
+       revision and holds the lost-block count in the ECO revision.
    * - 1
      - Bits 31:24 zero, bits 23:0 time stamp bits 47:24
    * - 2, 3
@@ -590,18 +592,22 @@ ends the capture with no block sent.
 Overrun
 -------
 
-An overrun occurs when the write side needs a new block while all eight
-SRAMs hold unreleased blocks. In the base revision the capture then ends.
-Every completed block is still sent, the samples that found no free block
-are discarded, the sticky OVERRUN flag is set and the end reason is
-OVERRUN.
+The write side reserves an SRAM for a block when the block opens, which is
+the cycle in which the block's first kept pair enters the packer
+(``block_open``). The block is kept only if ``ring_room`` is high in that
+cycle. ``ring_room`` is registered from the pointers of the cycle before
+and is low while all eight SRAMs hold blocks that are written or being
+written and not yet released. A kept block is written to its end, so a
+block is either written whole or not at all. An overrun is the opening of a
+block while ``ring_room`` is low.
 
-The ECO revision is planned to change this. It drops the block in progress
-and every block that does not fit, and resumes at the next block boundary
-with a free SRAM. The spare byte of the block that resumes holds the
-number of blocks lost just before it, saturating at 255. A capture no
-longer ends on an overrun, and the full time stamp in the header words
-places the block after any loss.
+Until the trigger marker reaches ``ring_write`` the ring is reused locally
+and ``ring_room`` is held high. No block can overrun before the trigger,
+and the kept blocks and the trigger block are always written.
+
+In the base revision an overrun ends the capture. Every completed block is
+still sent, the samples of the block that found no free SRAM are
+discarded, the sticky OVERRUN flag is set and the end reason is OVERRUN.
 
 Sixteen channels at ratio 1 give 4,400 Mb/s, which is more than the link's
 raw 4,000 Mb/s. That setting overruns by design once the ring has filled,
@@ -609,6 +615,54 @@ and a capture that fits in the ring completes normally. The write side
 takes one data word in every sample cycle together with the header words
 (see SRAM write path). Ratio 2 or higher, or 12 channels or fewer, streams
 without overrun.
+
+Overrun in the ECO revision
+---------------------------
+
+In the ECO revision an overrun drops the block and the capture goes on.
+
+- A dropped block writes no word, takes no SRAM slot and makes no pointer
+  step. The packer, the word counter and the block framing run through it
+  as through a kept block, with its words marked not kept.
+- Every block that opens while ``ring_room`` is still low is dropped as
+  well. The first block that opens with ``ring_room`` high is written in
+  the slot after the last written block, so the link side still finds the
+  capture's blocks in consecutive slots.
+- The lost-block count is the number of blocks dropped since the last
+  written block of the capture, saturating at 255. Header word 0 bits
+  31:24 of every written block carry the count as it stood when the block
+  opened, and the count is cleared in that cycle. It is also cleared at
+  every capture start and by the sample reset, so the kept blocks, the
+  trigger block and every block written right after another carry 0.
+- With ``K`` kept blocks, the ring holds ``K + 1`` blocks once the trigger
+  block is written, and the first block that can be dropped is block
+  ``9 - K``, counting the trigger block as block 1. Which block is dropped
+  first depends on when the host's releases cross to the sample domain.
+- The header of the first block after a gap carries the time stamp of its
+  own first kept sample (word 0 bits 23:0 and word 1 bits 23:0, time stamp
+  bits 23:0 and 47:24), like any header. The host places it by that 48-bit
+  time stamp, as it places every block. With ``sample_valid`` held high, a
+  ratio ``R`` and ``S`` samples a block, a block spans ``S x R / 2`` sample
+  cycles, and a block written after ``n`` dropped blocks is stamped
+  ``(n + 1) x S x R / 2`` cycles after the last written block. A spare byte
+  of 255 means 255 or more, and the host then takes the exact count from
+  the time stamps.
+- LENGTH counts block openings, kept or dropped, so LENGTH is sample time
+  in both revisions and the capture ends at the opening of the first block
+  past LENGTH. From the trigger block on, the host receives LENGTH blocks
+  less the dropped ones. A dropped block that is followed by a written
+  block is reported in that block's spare byte. The number of blocks
+  dropped after the last written block is LENGTH, less the blocks received
+  from the trigger block on, less the sum of their spare bytes. It is
+  exact while no spare byte has saturated.
+- A capture ends only by STOP, by LENGTH or by a reset. The sticky OVERRUN
+  flag is set at the first dropped block, and the sample side sends a
+  status record update at that block, so the flag reaches the link side
+  before a later reset of the sample domain.
+
+The status packet fields and the outcome of STOP, LENGTH and each reset
+while blocks are dropped are given in *Titlis-LAC interface*, sections
+Status packet and Requests that meet.
 
 Status packet
 -------------
@@ -831,12 +885,15 @@ that the change stays beside the macros:
   and only the write enables stop.
 - The header's spare byte already passes through the header mux, from a
   zero source.
-- The ECO adds a saturating 8-bit lost-block counter and a dropping flag,
-  about ten flops. They join a sample-clock leaf that is ungated, or whose
-  gate is open throughout a capture, and the scan chain that serves
-  ``ring_write``. The leaf is named in the ECO plan and checked in the base
-  netlist.
-- The ECO rewires the write enables and the pointer update.
+- The ECO adds a saturating 8-bit lost-block counter. The packer's
+  ``block_keep`` register already tells whether the open block is written,
+  so no separate dropping flag is needed. The new flops join a sample-clock
+  leaf that is ungated, or whose gate is open throughout a capture, and the
+  scan chain that serves ``ring_write``. The leaf is named in the ECO plan
+  and checked in the base netlist.
+- The write enables and the ring pointers already follow the packer's keep
+  mark, so the ECO leaves them as they are and changes the slot step, the
+  end of capture and the spare byte's source (see ECO revision).
 
 The target is at most 150 added and 300 moved cells, with the macros, clock
 tree and power grid frozen. The ECO is proved equivalent to the patched RTL
@@ -851,3 +908,252 @@ logic cells without buffers and ties, 4,949 registers), and the routed
 layout holds 544,090 um2 of cells in a core of 2,988.96 x 854.28 um, 51.5%
 with the SRAMs. From here on a change to ``rtl/`` needs a reason from a
 sign-off report, a review or a failing test, written in its commit.
+
+ECO revision
+============
+
+The ECO revision implements the overrun handling given under Overrun in
+the ECO revision. The base revision's RTL stays as it is, and the patch is
+applied to a copy. This section fixes the patch at register level before
+it is written.
+
+Plan
+----
+
+The base revision already does most of the work. The ring reserves an SRAM
+at each block opening, a block that opens without room is marked not kept
+in the packer, and the write enables, the bus clock gates, ``busy`` and the
+done and commit pointers only ever see kept words and kept blocks. The
+patch therefore needs three things:
+
+- a lost-block count that goes into the spare byte of the next written
+  block,
+- a slot step that skips dropped blocks, so written blocks stay in
+  consecutive slots,
+- a capture state that no longer ends on an overrun, sets OVERRUN instead,
+  and reports the last written block's samples when a STOP meets a dropped
+  block.
+
+One register is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Register
+     - Bits
+     - Next state
+   * - ``u_ring_write.lost_blocks``
+     - 8
+     - Cleared by the sample reset and when ``capture_start`` is high. In a
+       cycle with ``block_open`` high it is cleared if ``ring_room`` is
+       high, and otherwise incremented unless it is 255. Held in every
+       other cycle.
+
+These existing registers change their next state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Register
+     - Bits
+     - Next state in the ECO revision
+   * - ``u_ring_write.g_bus[0].bus_data[31:24]``,
+       ``u_ring_write.g_bus[1].bus_data[31:24]``
+     - 16
+     - ``frame_data[31:24]`` when the bus takes a data word, as before.
+       ``lost_blocks`` when it takes a header word with
+       ``header_address`` 0, and zero for header words 1 to 3.
+   * - ``u_packer.open_slot``
+     - 3
+     - Steps at a block opening only when ``block_keep_now`` is high, so a
+       dropped block takes no slot.
+   * - ``u_capture_ctrl.state``, ``u_capture_ctrl.capture_active``
+     - 3
+     - ``end_now`` loses the term ``room_end`` and becomes
+       ``stop_now | length_end``, so an overrun no longer leads to ENDING.
+   * - ``u_capture_ctrl.end_reason``
+     - 3
+     - The OVERRUN code is never loaded.
+   * - ``u_capture_ctrl.overrun``
+     - 1
+     - Cleared when an ARM is accepted. Set by ``room_end`` while
+       ``length_done`` is low, that is by a dropped block within LENGTH.
+   * - ``u_capture_ctrl.status_update``
+     - 1
+     - Also pulses after a set of ``overrun`` while it was clear, which is
+       the first dropped block of the capture.
+   * - ``u_capture_ctrl.valid_pairs``
+     - 12
+     - No longer loaded by an overrun. In the cycle of ``stop_pad`` it takes
+       the full block's count when ``block_pairs`` is zero or the packer's
+       ``block_keep`` is low, and ``block_pairs`` otherwise.
+
+The changed registers are, by hierarchical RTL name:
+
+.. code-block:: text
+
+   u_ring_write.lost_blocks[7:0]            (new)
+   u_ring_write.g_bus[0].bus_data[31:24]
+   u_ring_write.g_bus[1].bus_data[31:24]
+   u_packer.open_slot[2:0]
+   u_capture_ctrl.state[1:0]
+   u_capture_ctrl.capture_active
+   u_capture_ctrl.end_reason[2:0]
+   u_capture_ctrl.overrun
+   u_capture_ctrl.status_update
+   u_capture_ctrl.valid_pairs[11:0]
+
+That is 47 registers, 8 new and 39 changed. Every other register keeps its
+next-state function. ``stop_pad`` and ``stop_pending`` read ``end_now``
+but keep their functions, because ``room_end`` needs the state RUNNING, in
+which ``stop_now`` is already high whenever ``stop_pending`` is set. The
+length counter keeps counting every block opening, which is what makes
+LENGTH sample time.
+
+The RTL patch adds one port, which brings the packer's ``block_keep`` out
+to ``capture_ctrl``. The count stays inside ``ring_write``. The packer's
+header mux was prepared for the count through
+``header_spare``, but its select ``header_load`` is formed in the south
+band, so the count would cross the lower SRAM row twice. The patch leaves
+``header_spare`` tied to zero and inserts the count at the bus registers
+instead, where ``header_address`` 0 marks header word 0 exactly and
+already arrives.
+
+The counter is placed beside ``busy``, where ``block_open`` and
+``ring_room`` already end, and its eight outputs run along the channel to
+the bus registers. The count is stable for at least a block's time before
+the bus takes it, so that path has no setup concern. At the opening edge
+the bus must take the old count while the counter clears. The wire of
+about 900 um and the mux should cover that hold check against the later
+clock of the gated bus registers, and the ECO stage adds hold buffers
+where they do not. No term is added to the write enables, so the worst
+setup path of the base revision (capture state to ``write_enable[3]``,
++0.413 ns after the timing ECO) keeps its logic.
+
+Clock leaf and scan chain
+-------------------------
+
+In the RTL the pointer registers of ``ring_write`` are on the free-running
+``clk`` with no clock gate. We checked this in the base revision's final
+netlist and DEF (the timing ECO on sign-off run 6) by following each
+pointer register's clock pin back to the ``sample_clk`` port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Leaf net
+     - Driver, position (um)
+     - Flops on the leaf
+   * - ``clknet_leaf_86_sample_clk``
+     - ``sg13g2_buf_2`` at (1680.96, 340.20)
+     - ``busy[0]``, ``done_pointer[0]``, ``started``
+   * - ``clknet_leaf_87_sample_clk``
+     - ``sg13g2_buf_1`` at (1719.84, 313.74)
+     - ``commit_pointer[1:0]``
+   * - ``clknet_leaf_88_sample_clk``
+     - ``sg13g2_buf_2`` at (1740.00, 347.76)
+     - ``commit_step``, ``done_pointer[1]``, ``u_start_ack.q``
+   * - ``clknet_leaf_89_sample_clk``
+     - ``sg13g2_buf_2`` at (1765.92, 313.74)
+     - ``busy[1]``, ``commit_pointer[3:2]``
+   * - ``clknet_leaf_90_sample_clk``
+     - ``sg13g2_buf_2`` at (1788.48, 347.76)
+     - ``done_pointer[3:2]``, ``u_start_ack.meta``
+
+Leaves 87 to 90 hang from ``clkbuf_14_8__f_sample_clk``
+(``sg13g2_buf_4`` at 1739.04, 340.20) and leaf 86 from
+``clkbuf_14_7__f_sample_clk``, both below ``clkbuf_13_18_0_sample_clk``.
+The path from the port to each of the five leaves has 16 buffers and
+inverters, from ``clkbuf_0_sample_clk`` down, and no ``sg13g2_slgcp_1``,
+so the leaves are ungated. The only gated
+leaves of ``ring_write`` are those of the two bus clock gates, which close
+while a block is dropped.
+
+The new flops join ``clknet_leaf_88_sample_clk`` (``lost_blocks[3:0]``)
+and ``clknet_leaf_89_sample_clk`` (``lost_blocks[7:4]``). Each leaf then
+drives 7 flops, within the tree's clustering limit of 8 sinks in 60 um.
+The leaf delay changes by the added load, so the clock check's skew and
+slew are measured again on the ECO's layout.
+
+The control registers of ``ring_write`` are on chain 2 (``scan_in[2]`` to
+``scan_out[2]``), positions 311 to 352. The bus registers sit west of the
+centre on chains 0 and 1, and chain 2 is the only chain with flops within
+150 um of the pointer group. The new flops join chain 2 between
+``u_ring_write.commit_pointer[3]`` (position 333) and
+``u_ring_write.done_pointer[3]`` (position 334). Chain 2 then holds 399
+flops against 391, 391 and 392 on the other sample-clock chains. That is a
+spread of 8 flops, over the base revision's limit of 3, and the ECO's
+sign-off configuration lists it as an exception. Shift takes 2% longer.
+Balancing instead would restitch other units' chains for no test gain.
+
+Cell estimate
+-------------
+
+The estimate counts the logic of each changed register's cone that the
+ECO computes anew. Cells of a cone whose function does not change are
+reused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - Cells added, estimate
+   * - ``lost_blocks``: 8 flops, saturating increment, clear and hold
+     - 48
+   * - Spare byte: header word 0 decode, 8 AND gates, 16 muxes
+     - 25
+   * - ``open_slot`` step enable
+     - 3
+   * - ``state``, ``capture_active``, ``end_reason``
+     - 8
+   * - ``overrun``, ``status_update``
+     - 5
+   * - ``valid_pairs``: new select and per-bit muxes
+     - 25
+   * - Total
+     - about 115
+
+That leaves about 35 cells of the 150 for hold and repair buffers. The new
+cells go into the space beside ``ring_write`` and ``capture_ctrl``, which
+is kept at about 50% density with plain fill, so we expect few moved
+cells. The ECO stage reports the added and moved counts.
+
+Tests
+-----
+
+The ECO revision's testbench runs every base test. Its overrun test
+(``test=overrun``) expects the ECO behaviour, and it adds the directed
+tests below. Which block is dropped first depends on when releases cross,
+so the bench checks every written block against its time stamp and spare
+byte rather than predicting the drop pattern.
+
+- 16 channels at ratio 1 with acknowledgments held back to 5 us: drops and
+  resumes, written blocks in consecutive slots, spare byte and time stamp
+  of each block after a gap, OVERRUN set, no block repeated or torn.
+- The host stalled for more than 256 block times: gaps of 254, 255 and
+  256 blocks read 254, 255 and 255, and the time stamps give the exact
+  count.
+- Windows 0 to 4 with the host silent after the trigger: kept blocks and
+  trigger block written with spare byte 0, first drop no earlier than
+  block ``9 - K``.
+- Room returning in the middle of a dropped block: the block stays
+  dropped and the next one is written.
+- STOP while a dropped block is open, in the cycle in which a dropped block
+  opens, and in the cycle in which the block after a gap opens.
+- LENGTH reached with blocks dropped, the LENGTH's last block dropped
+  included: end reason LENGTH, full count, trailing loss from the status.
+- ``sample_rst_n`` while blocks are dropped, at 20 ns and at 100 ns after
+  the first drop and in mid-burst: RESET status, OVERRUN as specified.
+- ``pipe_rst_n`` while blocks are dropped: RESET status after link up with
+  OVERRUN set and a block count of 0.
+- Both resets while blocks are dropped, then a new capture: power-on
+  state, spare bytes 0 and OVERRUN clear.
+- An ARM after a capture with drops: OVERRUN clear and the count at 0 from
+  the first block.
+- The workload (12 channels at 275 MS/s, window 4, trigger at a block end):
+  ``FIGURE stream_mbps`` at least 3,300, ``FIGURE overrun_blocks`` 0,
+  every spare byte 0 and OVERRUN clear.
