@@ -3,6 +3,7 @@
 # the mean clock arrival at the registers of its clock.
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
+source [file join [file dirname [info script]] repair_limits.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

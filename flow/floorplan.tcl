@@ -192,4 +192,8 @@ foreach chain {4 5 6 7} {
 }
 spread_pins $west_ports west 0.15 0.85
 
+# REPAIR LIMITS
+# Set here so that every later stage reads them from the floorplan's constraints.
+source [file join [file dirname [info script]] repair_limits.tcl]
+
 write_def $::env(RESULTS_DIR)/2_1_floorplan.def
