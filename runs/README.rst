@@ -23,4 +23,5 @@ sign-off run 4             GDS, sign-off       0.705                0.866       
 sign-off run 5             GDS, sign-off       0.330                0.608              0.000     0.032      0         0        544,041          route_signoff.rst
 sign-off run 6             GDS, sign-off       -0.052               0.505              -0.052    0.054      0         0        544,090          route_signoff.rst
 timing ECO on run 6        GDS, sign-off       0.413                0.505              0.000     0.054      0         0        544,091          eco_timing.rst
+data slew limit 0.75 ns    GDS, part sign-off  0.982                0.588              0.000     0.048      0         0        569,025          drivers_on_long_nets.rst
 =========================  ==================  ===================  =================  ========  =========  ========  =======  ===============  ===================
