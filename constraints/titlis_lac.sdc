@@ -29,8 +29,9 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 if {$mode eq "shift"} {
-    # Shift mode holds scan_en and scan_mode high, which also holds every internal reset inactive.
-    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    # Shift mode holds scan_mode high, which also holds every internal reset inactive. scan_en
+    # stays free, so that its tree to the scan flops, clock gates and SRAM enables is timed.
+    set_case_analysis 1 [get_ports scan_mode]
 }
 
 # DRIVERS AND LOADS
@@ -83,14 +84,18 @@ set_output_delay {*}$sample_edge -max $scan_sample_budget $scan_sample_out
 set_output_delay {*}$sample_edge -min 0.0 $scan_sample_out
 set_output_delay {*}$pipe_edge -max $scan_pipe_budget $scan_pipe_out
 set_output_delay {*}$pipe_edge -min 0.0 $scan_pipe_out
-if {$mode eq "flow"} {
+if {$mode ne "func"} {
+    # scan_en reaches both domains, so it carries the test ports' budget against each clock.
+    # The flow repairs hold on its tree as sign-off times it in shift mode.
     set_input_delay {*}$sample_edge -max $scan_sample_budget [get_ports scan_en]
     set_input_delay {*}$sample_edge -min 0.0 [get_ports scan_en]
-    # In the flow scan_en is free and reaches both domains. It must settle within half a shift period,
-    # which bounds its paths into either clock.
+    set_input_delay {*}$pipe_edge -max $scan_pipe_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$pipe_edge -min 0.0 -add_delay [get_ports scan_en]
+}
+if {$mode eq "flow"} {
+    # In the flow scan_en is free and reaches both domains at their functional periods. It must
+    # settle within half a shift period, which bounds its paths into either clock.
     set_max_delay 20.0 -from [get_ports scan_en]
-    # scan_en changes only while the clocks stand between shift and capture, so it has no hold check.
-    set_false_path -hold -from [get_ports scan_en]
 }
 
 # RESETS

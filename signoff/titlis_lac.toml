@@ -47,6 +47,11 @@ modes = ["shift"]
 output_ns = [0.0, 3.6]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
 name = ["scan_in", "scan_out"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
