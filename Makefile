@@ -149,6 +149,116 @@ $(BUILD)/routed.png: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
 		$(PIN) openroad -no_splash -exit scripts/picture.tcl
 
+# HAND-OFF VIEWS
+# The views of one revision, built from its final layout: GDS, netlist, LEF abstract, Liberty
+# and SPEF at the slow, typical and fast corners, and an SDC for each mode. The base revision's
+# come from this flow. The ECO revision's stage runs the same target on its own files, as in
+#   $(MAKE) views VIEWS_REVISION=titlis_lac_eco VIEWS_FINAL=<its results>/6_final
+# where VIEWS_ODB, VIEWS_DEF and VIEWS_GDS may also be set one by one. The base revision's views
+# must exist first, since its abstract is the reference for every revision's outline and pins.
+# The netlist is written from the database with its antenna diodes, which the SPEF names, so no
+# .v is taken from the flow.
+VIEWS_REVISION ?= $(TOP)
+VIEWS_TOP ?= $(TOP)
+VIEWS_FINAL ?= $(PLACE_RESULTS)/6_final
+VIEWS_ODB ?= $(VIEWS_FINAL).odb
+VIEWS_DEF ?= $(VIEWS_FINAL).def
+VIEWS_GDS ?= $(VIEWS_FINAL).gds
+VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)
+VIEWS_REFERENCE ?= $(BUILD)/views/$(TOP)/$(TOP).lef
+VIEWS_THREADS ?= 2
+VIEWS_STEM = $(VIEWS_DIR)/$(VIEWS_REVISION)
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_LAYOUT = $(PIN) $(LAYOUT_EXE) -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_FILES = flow/views_layout.tcl flow/views_liberty.tcl flow/views_sdc.tcl \
+	scripts/check_timing_views.py scripts/compare_views.py
+VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Corner libraries. The cells' views are the flow platform's, as in the layout and sign-off,
+# because the PDK's own copy is a later revision with other tables. The SRAM's fast view is
+# characterized at -55 C, the cells' at -40 C.
+VIEWS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+VIEWS_SRAM = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEWS_LIBS_slow = $(VIEWS_CELLS)_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
+VIEWS_LIBS_typ = $(VIEWS_CELLS)_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
+VIEWS_LIBS_fast = $(VIEWS_CELLS)_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
+
+VIEWS_SPEFS = $(VIEWS_STEM)_slow.spef $(VIEWS_STEM)_typ.spef $(VIEWS_STEM)_fast.spef
+VIEWS_LIBERTY = $(VIEWS_STEM)_slow.lib $(VIEWS_STEM)_typ.lib $(VIEWS_STEM)_fast.lib
+VIEWS_SDC = $(VIEWS_STEM)_func.sdc $(VIEWS_STEM)_shift.sdc
+VIEWS = $(VIEWS_STEM).gds $(VIEWS_STEM).v $(VIEWS_STEM).lef $(VIEWS_SPEFS) $(VIEWS_LIBERTY) \
+	$(VIEWS_SDC) $(VIEWS_DIR)/outline.txt
+.PHONY: views views-cases
+views: $(VIEWS)
+
+$(VIEWS_DIR)/inputs.sum: $(VIEWS_GDS) FORCE
+	$(call stamp,$(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_GDS) $(FLOW_SDC) $(VIEWS_FILES) tools/tools.mk \
+		$(VIEWS_LIBS_slow) $(VIEWS_LIBS_typ) $(VIEWS_LIBS_fast) $(VIEWS_RCX_RULES),$(VIEWS_REVISION))
+
+$(VIEWS_STEM).gds: $(VIEWS_DIR)/inputs.sum
+	cp $(VIEWS_GDS) $@
+
+# Netlist, abstract and parasitics
+$(VIEWS_STEM).v $(VIEWS_STEM).lef $(VIEWS_SPEFS) &: $(VIEWS_DIR)/inputs.sum
+	mkdir -p $(VIEWS_LOGS)
+	rm -f $(VIEWS_STEM).v $(VIEWS_STEM).lef $(VIEWS_SPEFS)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST_OUT=$(VIEWS_STEM).v VIEWS_LEF=$(VIEWS_STEM).lef \
+	VIEWS_SPEF_STEM=$(VIEWS_STEM) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+		$(VIEWS_LAYOUT) flow/views_layout.tcl > $(VIEWS_LOGS)/layout.log 2>&1 \
+		|| (tail -20 $(VIEWS_LOGS)/layout.log; false)
+	test -s $(VIEWS_STEM).v && test -s $(VIEWS_STEM).lef
+
+# Timing views, one session a corner
+$(VIEWS_DIR)/liberty.sdc: $(VIEWS_DIR)/inputs.sum
+	grep -v '^ *set_driving_cell' $(FLOW_SDC) > $@
+
+$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_DIR)/liberty.sdc
+	rm -f $@
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_DIR)/liberty.sdc \
+	VIEWS_LIBRARY=$(VIEWS_REVISION)_$* VIEWS_LIBERTY=$@ \
+		$(VIEWS_LAYOUT) flow/views_liberty.tcl > $(VIEWS_LOGS)/liberty_$*.log 2>&1 \
+		|| (tail -20 $(VIEWS_LOGS)/liberty_$*.log; false)
+	test -s $@
+
+# Constraints by mode, each read back with the netlist and SPEF at every corner
+$(VIEWS_STEM)_%.sdc: $(VIEWS_SPEFS) $(VIEWS_STEM).v
+	rm -f $@ $@.failed
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow)" VIEWS_LIBS_TYP="$(VIEWS_LIBS_typ)" \
+	VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast)" VIEWS_SPEF_STEM=$(VIEWS_STEM) VIEWS_MODE=$* \
+	VIEWS_CONSTRAINTS=$(FLOW_SDC) VIEWS_OUT=$@ \
+		$(VIEWS_LAYOUT) flow/views_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 \
+		|| (tail -20 $(VIEWS_LOGS)/sdc_$*.log; false)
+	status=0; python3 scripts/check_timing_views.py $@ --netlist $(VIEWS_STEM).v --top $(VIEWS_TOP) \
+		--timer "$(PIN) sta" --work $(VIEWS_LOGS)/check_$* $(foreach corner,slow typ fast,\
+		--corner $(corner)="$(VIEWS_LIBS_$(corner))" --spef $(corner)=$(VIEWS_STEM)_$(corner).spef) \
+		> $(VIEWS_LOGS)/check_$*.txt || status=$$?; \
+		cat $(VIEWS_LOGS)/check_$*.txt; test $$status -eq 0 || { mv $@ $@.failed; false; }
+
+# Outline and pins against the base revision's abstract
+$(VIEWS_DIR)/outline.txt: $(VIEWS_STEM).lef $(VIEWS_REFERENCE) $(VIEWS_DIR)/inputs.sum
+	python3 scripts/compare_views.py $(VIEWS_REFERENCE) $(VIEWS_STEM).lef $(VIEWS_DEF) > $@.new \
+		|| { cat $@.new; false; }
+	mv $@.new $@
+	cat $@
+
+# BAD INPUTS OF THE VIEW CHECKS
+# Each check must fail, with status 1, on its case: a LEF with trig_out moved by one Metal3
+# track, and an SDC that sources the sign-off helper, reads an environment variable and names
+# the slow library for its driver.
+VIEWS_CASES = $(BUILD)/views/cases
+views-cases: $(VIEWS_REFERENCE) $(BUILD)/views/$(TOP)/$(TOP).v
+	mkdir -p $(VIEWS_CASES)
+	status=0; python3 scripts/compare_views.py $(VIEWS_REFERENCE) tests/cases/titlis_lac_pin_moved.lef \
+		> $(VIEWS_CASES)/pin_moved.txt || status=$$?; cat $(VIEWS_CASES)/pin_moved.txt; \
+		test $$status -eq 1 && grep -q '^FAIL .*pin trig_out lacks Metal3' $(VIEWS_CASES)/pin_moved.txt
+	status=0; python3 scripts/check_timing_views.py tests/cases/handoff_not_standalone.sdc \
+		--netlist $(BUILD)/views/$(TOP)/$(TOP).v --top $(TOP) --timer "$(PIN) sta" \
+		--work $(VIEWS_CASES)/not_standalone --corner slow="$(VIEWS_LIBS_slow)" --corner fast="$(VIEWS_LIBS_fast)" \
+		> $(VIEWS_CASES)/not_standalone.txt || status=$$?; cat $(VIEWS_CASES)/not_standalone.txt; \
+		test $$status -eq 1 && grep -q 'names the sign-off installation' $(VIEWS_CASES)/not_standalone.txt \
+		&& grep -q 'reads an environment variable' $(VIEWS_CASES)/not_standalone.txt \
+		&& grep -q 'at fast: READBACK FAILED' $(VIEWS_CASES)/not_standalone.txt
+
 # SIGN-OFF
 # From a clean checkout: the layout to GDS, the feed points for static IR drop, the sign-off
 # command, and the project's own checks of what the command does not measure. Every part runs,
