@@ -168,12 +168,14 @@ Each revision is handed over as the following views.
      - Abstract with the outline, signal pins, TopMetal1 supply pins and
        obstructions on Metal1 to TopMetal1
    * - Liberty
-     - Timing views of the block at the slow (1.08 V, 125 C) and fast
-       corners, one run for each corner
+     - Timing views of the block at the slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, one run for each
+       corner
    * - Netlist
-     - Verilog netlist with scan stitched, macros as instances
+     - Verilog netlist with scan stitched, macros and antenna diodes as
+       instances
    * - SPEF
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block at the same three corners
    * - SDC
      - Constraints of the modes ``func`` and ``shift``
 
@@ -188,3 +190,262 @@ There are two revisions, both in the same outline and pin map:
 
 Both revisions ship because the ECO's header format still waits on the
 host software's approval. The chip team chooses one at chip assembly.
+
+Building the views
+------------------
+
+``make views`` builds the base revision's views from its final layout into
+``build/views/titlis_lac/``. The ECO revision's stage calls the same target
+on its own final layout, once the base revision's views exist:
+
+.. code-block:: text
+
+   make views VIEWS_REVISION=titlis_lac_eco VIEWS_FINAL=<ECO results>/6_final
+
+``VIEWS_ODB``, ``VIEWS_DEF`` and ``VIEWS_GDS`` name the files one by one
+where they do not share a stem, and ``VIEWS_DIR`` moves the output folder
+from ``build/views/<revision>``. The views are built again when the
+checksum of the layout, the constraints, the Liberty files, the extraction
+rules or the scripts changes. The layout tool writes every view but the GDS
+with OpenROAD's commands (``flow/views_*.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``<revision>.gds``
+     - Copy of the flow's final GDS, merged with the SRAMs' GDS
+   * - ``<revision>.v``
+     - Netlist written from the final database, fill cells left out
+   * - ``<revision>.lef``
+     - Abstract written from the final database
+   * - ``<revision>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model of the block, each written in a session of its own with
+       only that corner's Liberty loaded
+   * - ``<revision>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the final layout
+   * - ``<revision>_func.sdc``, ``_shift.sdc``
+     - Constraints of each mode, written from the timed design
+   * - ``outline.txt``
+     - Outline and pin comparison against the base revision
+
+Using the views
+---------------
+
+- GDS. The block's cell is ``titlis_lac`` and holds the SRAMs' layout.
+  Nothing is drawn on TopMetal2.
+- LEF. The abstract gives the block as 3,009.12 x 876.96 um. Every layer
+  that the block uses, Metal1 to TopMetal1, is an obstruction over the
+  whole outline, so the chip routes over the block on TopMetal2 alone. The
+  supply pins are the TopMetal1 straps described under Power. The signal
+  pins are 0.20 x 0.72 um at the edge and carry the antenna areas of their
+  nets.
+- Netlist. It is flat, with escaped names. It holds the 22 antenna diodes
+  (``sg13g2_antennanp``) that the GDS and the SPEF hold, and differs from
+  the flow's own ``6_final.v`` in those instances only. The flow's netlist
+  drops them, and with it the slow SPEF gave 88 warnings for unknown
+  instances and nets.
+- Liberty. Each view models the block as one cell at one corner, for timing
+  the chip without the block's netlist. The models are written in ``func``,
+  so ``scan_en`` and ``scan_mode`` are held at 0 and the scan ports have no
+  arcs. Shift mode must be timed flat at the chip. The clock pins carry the
+  insertion delay of the block's trees (``min_clock_tree_path`` and
+  ``max_clock_tree_path``), which the chip's clock tree must balance.
+- The models include the block's 5% derates, so the chip should not derate
+  the block's instance again. They were written from constraints without
+  the input driving cells, because a driver's delay would otherwise enter
+  the input arcs and count again behind the chip's own drivers. Path
+  exceptions that end at a clock are not in the models. In these
+  constraints they all bound crossings between registers inside the block.
+- SPEF. It serves flat timing of the block inside the chip, together with
+  the netlist, one file for each corner. The slow and fast files hold the
+  nominal extraction with the capacitance unit scaled (``*C_UNIT 1.12 PF``
+  and ``*C_UNIT 0.88 PF``), so a reader must honour the unit.
+- SDC. Each file stands alone. It sources nothing, reads no environment
+  variable and names no library, so it reads at any corner. It was written
+  after the clock tree, with propagated clocks. The port delays are given
+  against one register of each clock (``-reference_pin``), the one nearest
+  that clock's mean arrival at all three corners. The budgets in
+  *Titlis-LAC interface* count from that arrival. The driving cell
+  (``sg13g2_buf_2``) and the 10 fF output load are the block's own
+  assumptions and may be replaced by the chip's.
+
+What the views rest on
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 38 22
+
+   * - Corner
+     - Cells
+     - SRAM
+     - Wire capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C``
+     - 1.12 x nominal
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C``
+     - 0.88 x nominal
+
+- The cells' Liberty is the flow platform's copy, which the layout and
+  sign-off use. The PDK's own copy is a later revision with other tables.
+- The SRAM has characterized views at all three corners in the PDK, so no
+  view here rests on a typical-only model and no figure is an estimate on
+  that account. Its fast view is characterized at -55 C, against -40 C for
+  the cells.
+- The parasitics come from the PDK's extraction rules
+  (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), which hold one
+  nominal model. Resistance is the same at every corner. Sign-off extracts
+  with the same rules and scales capacitance in the same way, so the three
+  files stand for sign-off's corners ``slow_1p08V_125C`` (max RC),
+  ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (min RC). The layout tool's
+  extraction gives 2.2% more capacitance in total than sign-off's over the
+  29,890 nets (3% more on the median net, up to 29% more on clock leaf
+  nets).
+- The constraints are ``constraints/titlis_lac.sdc`` in its two modes. In
+  ``func`` the clocks run at 137.5 and 125 MHz, with ``scan_en`` and
+  ``scan_mode`` held at 0. In ``shift`` both run at 25 MHz, ``scan_mode``
+  is held at 1 and ``scan_en`` is timed as an input.
+
+Checks
+------
+
+``make views`` fails unless both of these checks pass:
+
+- ``scripts/check_timing_views.py`` searches each SDC for ``/opt/signoff``,
+  ``env(`` and ``source``. It then reads the file in a fresh session of
+  OpenSTA at each corner, after that corner's Liberty, the netlist and that
+  corner's SPEF. Any error or warning fails it.
+- ``scripts/compare_views.py`` holds the revision's LEF and DEF to the base
+  revision's LEF: the outline, and the name, direction, use, layers and
+  shapes of every pin. Any difference fails it. Until the ECO revision
+  exists it runs base against base.
+
+``make views-cases`` shows both checks failing, with status 1, on the
+inputs in ``tests/cases/``. One is a LEF with ``trig_out`` moved up by one
+Metal3 track (0.42 um). The other is an SDC that sources the sign-off
+helper, reads an environment variable and names the slow library for its
+driver. Lines of that run:
+
+.. code-block:: text
+
+   FAIL  tests/cases/titlis_lac_pin_moved.lef: pin trig_out lacks Metal3 (3008.400 219.140 3009.120 219.340)
+         and has Metal3 (3008.400 219.560 3009.120 219.760)
+   FAIL  tests/cases/handoff_not_standalone.sdc: line 1 names the sign-off installation: source /opt/signoff/sdc.tcl
+   FAIL  tests/cases/handoff_not_standalone.sdc at slow: READBACK FAILED: Error: handoff_not_standalone.sdc, 7
+         can't read "::env(SAMPLE_INPUT_DELAY)": no such variable
+   FAIL  tests/cases/handoff_not_standalone.sdc at fast: READBACK FAILED: Error 115: handoff_not_standalone.sdc
+         line 6, library 'sg13g2_stdcell_slow_1p08V_125C' not found.
+
+Results for the base revision
+-----------------------------
+
+We built the base revision's views with commit fe1a506 from the final
+layout that passed the full sign-off recorded at commit 6795f17. Both SDC
+files read back cleanly at every corner, and the LEF and the DEF matched
+(210 signal pins, VDD and VSS, 428 pin shapes). A second build from the
+same layout into another folder gave identical SPEF, LEF and SDC files, and
+Liberty files that differed in the library name alone.
+
+Each Liberty view holds its own corner's delays. The figures below are the
+first entries of the tables, at the smallest slew and load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``sample_clk`` insertion, min and max (ns)
+     - ``pipe_clk`` insertion, min and max (ns)
+     - ``trig_out`` clock to output (ns)
+   * - slow
+     - 1.646, 1.813
+     - 1.572, 1.815
+     - 2.633
+   * - typ
+     - 1.015, 1.100
+     - 0.984, 1.110
+     - 1.601
+   * - fast
+     - 0.660, 0.721
+     - 0.655, 0.726
+     - 1.030
+
+The worst slacks of the read-back sessions, against the sign-off of the
+same layout, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - func
+     - slow
+     - 0.359
+     - 0.413
+     - 0.062
+     - 0.106
+   * - func
+     - typ
+     - 1.252
+     - 1.213
+     - 0.143
+     - 0.153
+   * - func
+     - fast
+     - 1.517
+     - 1.478
+     - 0.048
+     - 0.054
+   * - shift
+     - slow
+     - 1.045
+     - 1.043
+     - 0.062
+     - 0.278
+   * - shift
+     - typ
+     - 1.420
+     - 1.417
+     - 0.143
+     - 0.153
+   * - shift
+     - fast
+     - 1.628
+     - 1.619
+     - 0.048
+     - 0.061
+
+- With sign-off's own SPEF files in place of ours, the same netlist and
+  ``func`` SDC gave sign-off's setup slack at every corner and its hold
+  slack at the slow corner, to the picosecond. The setup differences above
+  therefore come from the extraction.
+- Hold at the typical and fast corners reads 11 and 5 ps below sign-off's
+  in that comparison. The worst hold paths start at input ports, and one
+  reference register serves all three corners here, where sign-off picks
+  one for each corner.
+- Sign-off's shift run held ``scan_en`` at 1, which hides the functional
+  hold paths. The constraints now leave it free in shift mode
+  (commit c4beef2), so hold in ``shift`` reads as in ``func``.
+
+Not yet done:
+
+- The ECO revision's views, whose layout does not exist yet.
+- Reading the views into a chip, which does not exist either. The Liberty
+  models were not compared with flat timing of the block at a top.
+- The flow's settings changed after this layout was built, so the views
+  will be built again from the next final layout.
