@@ -24,6 +24,13 @@ SCAN_TWIN = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 
+# FROZEN OUTLINE
+# Fixed at RTL freeze for both revisions. The netlist must still size to it within a
+# hundredth, or the floorplan stops: synthesis settings may move the derived size by a site
+# or two, never the outline.
+FROZEN_CORE = (2988.96, 854.28)
+FROZEN_TOLERANCE = 0.01
+
 # ROWS OF SRAMS
 SRAM_SPACING = 5.0          # between neighbours in a row; their side edges must never touch
 END_GAP = 15.0              # least room between a row's end and the core edge
@@ -128,6 +135,11 @@ def plan(netlist, liberty, lef):
         height = width / widest
     width = snap(width, SITE_WIDTH)
     height = snap(height, ROW_HEIGHT)
+    derived = (width, height)
+    if abs(width * height / (FROZEN_CORE[0] * FROZEN_CORE[1]) - 1) > FROZEN_TOLERANCE:
+        sys.exit(f"floorplan: the netlist sizes the core to {width:.2f} x {height:.2f} um, "
+                 f"which departs from the frozen {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um")
+    width, height = FROZEN_CORE
 
     # SRAM ROWS
     if row_span > width:
@@ -154,6 +166,8 @@ def plan(netlist, liberty, lef):
         "scan_growth": scan_growth,
         "routed_cell_area": routed_cell_area,
         "sram_area": sram_area,
+        "derived_width": derived[0],
+        "derived_height": derived[1],
         "core_width": width,
         "core_height": height,
         "aspect": width / height,
@@ -205,7 +219,8 @@ def main():
     write_outputs(figures, args.make, args.tcl)
     print(f"cells {figures['cell_area']:.0f} um2, scan {figures['scan_growth']:.0f} um2, "
           f"after tree and repair {figures['routed_cell_area']:.0f} um2, SRAMs {figures['sram_area']:.0f} um2")
-    print(f"core {figures['core_width']:.2f} x {figures['core_height']:.2f} um, aspect {figures['aspect']:.2f}, "
+    print(f"core {figures['core_width']:.2f} x {figures['core_height']:.2f} um (frozen; the netlist sizes it to "
+          f"{figures['derived_width']:.2f} x {figures['derived_height']:.2f} um), aspect {figures['aspect']:.2f}, "
           f"utilization {100 * figures['utilization']:.1f}%")
     print(f"SRAM rows at y {figures['lower_y']:.2f} (MX) and {figures['upper_y']:.2f} (R0), "
           f"middle channel {figures['middle_height']:.2f} um")
