@@ -1030,7 +1030,9 @@ register, buffer or packet.
        which a dropped block opens
      - The capture ends at the end of that block. Its remaining words are
        padded and not written, and the last written block, before the gap,
-       is the capture's last. The status packet reports STOP with OVERRUN
+       is the capture's last. The capture returns to IDLE once every
+       written block is complete and committed, without waiting for the
+       padding. The status packet reports STOP with OVERRUN
        set and a full block's count in word 6. The blocks dropped after the
        last written block are reported in no header, and the status packet
        does not give their number.
@@ -1047,15 +1049,17 @@ register, buffer or packet.
    * - ECO revision: ``sample_rst_n`` while blocks are being dropped
      - As in mid-burst. Every written block whose pointer step crossed
        before the freeze is sent, then the status packet with end reason
-       RESET, valid samples 0 and the count of the blocks sent. OVERRUN is
-       set when ``sample_rst_n`` falls 60 ns or more after the end of the
-       ``sample_clk`` cycle in which the first dropped block opened, and
-       may read either way when it falls earlier, because the update that
-       carries it may not have crossed. The lost-block count is discarded.
+       RESET, valid samples 0 and the count of the blocks sent. Measured
+       from the end of the ``sample_clk`` cycle in which the first dropped
+       block opened, OVERRUN is clear when ``sample_rst_n`` falls less than
+       20 ns later and set when it falls 60 ns or more later. In between it
+       may read either way, because the update that carries it may not
+       have crossed. The lost-block count is discarded.
    * - ECO revision: ``pipe_rst_n`` while blocks are being dropped
      - As in mid-burst. The sample side builds the final record itself, so
-       OVERRUN is set exactly when a block was dropped up to the cycle in
-       which the sample side sees the link reset. The status packet, with a
+       OVERRUN is set exactly when a block was dropped up to and including
+       the first ``sample_clk`` cycle in which the sample side sees the
+       link reset (``pipe_reset_seen`` high). The status packet, with a
        block count of 0, is sent once the link is up.
    * - ECO revision: both resets while blocks are being dropped
      - The block returns to its power-on state, as in the base revision.

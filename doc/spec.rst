@@ -651,14 +651,18 @@ In the ECO revision an overrun drops the block and the capture goes on.
   in both revisions and the capture ends at the opening of the first block
   past LENGTH. From the trigger block on, the host receives LENGTH blocks
   less the dropped ones. A dropped block that is followed by a written
-  block is reported in that block's spare byte. The number of blocks
-  dropped after the last written block is LENGTH, less the blocks received
-  from the trigger block on, less the sum of their spare bytes. It is
-  exact while no spare byte has saturated.
+  block is reported in that block's spare byte. With ``K`` blocks sent
+  ahead of the trigger block (``min(W, n)`` under Pre-trigger window), the
+  number of blocks dropped after the last written block is LENGTH + ``K``
+  less status word 1, less the sum of the spare bytes. It is exact while
+  no spare byte has saturated. The status packet does not carry ``K``, so
+  a host that cannot rule out a trigger within the capture's first ``W``
+  blocks finds the trigger block from the time stamps.
 - A capture ends only by STOP, by LENGTH or by a reset. The sticky OVERRUN
   flag is set at the first dropped block, and the sample side sends a
   status record update at that block, so the flag reaches the link side
-  before a later reset of the sample domain.
+  before a later reset of the sample domain (see Status update after the
+  first drop).
 
 The status packet fields and the outcome of STOP, LENGTH and each reset
 while blocks are dropped are given in *Titlis-LAC interface*, sections
@@ -693,7 +697,7 @@ each of the 137.5 M sample cycles a second.
   SKP share of 1.5 words (one SKP word of four symbols per 177 words),
   about 270 words. At 8 ns a word that is 2.16 us.
 - Margin: the link sends a block in 2.16 us while one fills in 2.44 us.
-  It carries 8,064 sample bits in 2.16 us, 3,740 Mb/s, 13% above the input
+  It carries 8,064 sample bits in 2.16 us, 3,733 Mb/s, 13% above the input
   rate.
 
 With acknowledgments within 1 us the ring holds at most about four blocks
@@ -708,7 +712,7 @@ block being filled. The writer first needs a released SRAM for block
 trigger. The first release comes one packet time and one ACK delay after
 the host's first request, so the request must arrive within
 ``(7 - W) x 2.44 - 2.16 - 1.0`` us of the trigger. The backlog of ``W``
-blocks drains at the 13% margin, one block every 18.3 us, and during that
+blocks drains at the 13% margin, one block every 18.6 us, and during that
 time the stall budget rises back to 9.8 us.
 
 .. list-table::
@@ -726,7 +730,7 @@ time the stall budget rises back to 9.8 us.
    * - 1
      - 3
      - 11.5 us
-     - 18 us
+     - 18.6 us
    * - 2
      - 4
      - 9.1 us
@@ -734,11 +738,11 @@ time the stall budget rises back to 9.8 us.
    * - 3
      - 5
      - 6.6 us
-     - 55 us
+     - 56 us
    * - 4
      - 6
      - 4.2 us
-     - 73 us
+     - 74 us
 
 The workload run uses a window of four with the trigger at a block end,
 the worst case for the ring, and requires no overrun.
@@ -802,7 +806,7 @@ Regions
   50% density over the core width, and at least 12 cell rows (45 um). The
   rest is shared between the south and north bands in proportion to their
   logic. The rows stand at y 162.54 um (MX) and 412.02 um (R0), with
-  109.62 um of middle channel between their pin edges.
+  112.51 um of middle channel between their pin edges.
 - The read mux is split into two AND-OR halves that meet at the channel
   centre, so no channel segment carries more than 64 read-data wires.
 - The write logic beside the macros is kept at about 50% local density and
@@ -887,10 +891,11 @@ that the change stays beside the macros:
   zero source.
 - The ECO adds a saturating 8-bit lost-block counter. The packer's
   ``block_keep`` register already tells whether the open block is written,
-  so no separate dropping flag is needed. The new flops join a sample-clock
-  leaf that is ungated, or whose gate is open throughout a capture, and the
-  scan chain that serves ``ring_write``. The leaf is named in the ECO plan
-  and checked in the base netlist.
+  so no separate dropping flag is needed. The new flops join an ungated
+  sample-clock leaf, because the counter must clock in every cycle of a
+  capture and also in the cycle of ``capture_start``, and the scan chain
+  that serves ``ring_write``. The leaf is named in the ECO plan and checked
+  in the base netlist.
 - The write enables and the ring pointers already follow the packer's keep
   mark, so the ECO leaves them as they are and changes the slot step, the
   end of capture and the spare byte's source (see ECO revision).
@@ -948,7 +953,8 @@ One register is added.
      - Cleared by the sample reset and when ``capture_start`` is high. In a
        cycle with ``block_open`` high it is cleared if ``ring_room`` is
        high, and otherwise incremented unless it is 255. Held in every
-       other cycle.
+       other cycle. ``capture_start`` is already an input of
+       ``ring_write``.
 
 These existing registers change their next state.
 
@@ -964,11 +970,20 @@ These existing registers change their next state.
      - 16
      - ``frame_data[31:24]`` when the bus takes a data word, as before.
        ``lost_blocks`` when it takes a header word with
-       ``header_address`` 0, and zero for header words 1 to 3.
+       ``header_address`` 0, and zero for header words 1 to 3. Header
+       word 0 is offered in the opening cycle (``header_load``), so the
+       bus register takes the count at the same edge that clears or
+       increments ``lost_blocks`` and stores the value from before that
+       edge. ``header_address`` is shared by both buses and only
+       qualifies the bus that takes the header word, which is bus
+       ``header_slot[0]``. The other bus takes a data word in that cycle or
+       holds.
    * - ``u_packer.open_slot``
      - 3
      - Steps at a block opening only when ``block_keep_now`` is high, so a
-       dropped block takes no slot.
+       dropped block takes no slot. The slot that a dropped block's words
+       carry is not used, because they are never written and never hold
+       back a header word.
    * - ``u_capture_ctrl.state``, ``u_capture_ctrl.capture_active``
      - 3
      - ``end_now`` loses the term ``room_end`` and becomes
@@ -980,15 +995,23 @@ These existing registers change their next state.
      - 1
      - Cleared when an ARM is accepted. Set by ``room_end`` while
        ``length_done`` is low, that is by a dropped block within LENGTH.
+       This holds whatever else happens in that cycle, so a STOP in the
+       opening cycle of a dropped block, or the first cycle of
+       ``pipe_reset_seen``, still sets it.
    * - ``u_capture_ctrl.status_update``
      - 1
-     - Also pulses after a set of ``overrun`` while it was clear, which is
-       the first dropped block of the capture.
+     - Also set by ``room_end`` while ``length_done`` and ``overrun`` are
+       low, so it is high in the cycle after the first dropped block opens,
+       the same edge that sets ``overrun``.
    * - ``u_capture_ctrl.valid_pairs``
      - 12
-     - No longer loaded by an overrun. In the cycle of ``stop_pad`` it takes
-       the full block's count when ``block_pairs`` is zero or the packer's
-       ``block_keep`` is low, and ``block_pairs`` otherwise.
+     - No longer loaded by an overrun. In the cycle of ``stop_pad``, which
+       follows the STOP and in which no pair enters, it takes the full
+       block's count when ``block_pairs`` is zero or the packer's
+       ``block_keep`` register is low, and ``block_pairs`` otherwise.
+       ``block_keep`` is loaded at every block opening, so in that cycle it
+       belongs to the block that ``block_pairs`` counts, also for a STOP
+       in the opening cycle.
 
 The changed registers are, by hierarchical RTL name:
 
@@ -1006,31 +1029,88 @@ The changed registers are, by hierarchical RTL name:
    u_capture_ctrl.valid_pairs[11:0]
 
 That is 47 registers, 8 new and 39 changed. Every other register keeps its
-next-state function. ``stop_pad`` and ``stop_pending`` read ``end_now``
-but keep their functions, because ``room_end`` needs the state RUNNING, in
-which ``stop_now`` is already high whenever ``stop_pending`` is set. The
-length counter keeps counting every block opening, which is what makes
-LENGTH sample time.
+next-state function. ``stop_pad`` is set only at the edge after
+``stop_now`` in RUNNING, and ``stop_pending`` is cleared with every end of
+a capture. Both read ``end_now`` but keep their functions, because
+``room_end`` needs the state RUNNING, in which ``stop_now`` is already
+high whenever ``stop_pending`` is set. Neither has a term of its own for
+an overrun or for LENGTH. The length counter keeps counting every block
+opening, which is what makes LENGTH sample time.
+
+The base revision's ENDING is kept. It waits for ``ring_settled``, that
+is for every kept block to be complete and committed and for the start
+record's acknowledge. A dropped block never enters ``busy``, so ENDING
+does not wait for it. When a STOP meets a dropped block, the packer pads
+that block's remaining words as not kept, and those words may still pass
+the framing after the capture has returned to IDLE. They write nothing,
+and the next ``capture_start`` clears the framing.
+
+The bus clock gates open for a kept data word or a header word of their
+bus, so they stay closed for the words of a dropped block and still open
+for the header words 2 and 3 of the last written block. Those two words
+take their slot from the packer's block record, which was loaded when
+their block opened, and only a kept data word on the same bus holds them
+back. A kept block that is followed by a dropped block therefore
+completes two cycles after its last data word, as at full rate, also
+when a STOP arrives in the dropped block.
 
 The RTL patch adds one port, which brings the packer's ``block_keep`` out
-to ``capture_ctrl``. The count stays inside ``ring_write``. The packer's
-header mux was prepared for the count through
-``header_spare``, but its select ``header_load`` is formed in the south
-band, so the count would cross the lower SRAM row twice. The patch leaves
-``header_spare`` tied to zero and inserts the count at the bus registers
-instead, where ``header_address`` 0 marks header word 0 exactly and
-already arrives.
+to ``capture_ctrl``. Both units are in the south band. The count stays
+inside ``ring_write``. The packer's header mux was prepared for the count
+through ``header_spare``, but its select ``header_load`` is formed in the
+south band, so the count would cross the lower SRAM row twice. The patch
+leaves ``header_spare`` tied to zero and inserts the count at the bus
+registers instead, where ``header_address`` 0 marks header word 0 exactly
+and already arrives.
 
 The counter is placed beside ``busy``, where ``block_open`` and
 ``ring_room`` already end, and its eight outputs run along the channel to
-the bus registers. The count is stable for at least a block's time before
-the bus takes it, so that path has no setup concern. At the opening edge
-the bus must take the old count while the counter clears. The wire of
-about 900 um and the mux should cover that hold check against the later
-clock of the gated bus registers, and the ECO stage adds hold buffers
-where they do not. No term is added to the write enables, so the worst
-setup path of the base revision (capture state to ``write_enable[3]``,
-+0.413 ns after the timing ECO) keeps its logic.
+the bus registers. That path is a single-cycle path with no exception.
+The first block of a capture can open a few cycles after ``capture_start``
+clears the count, so the count may have changed in the cycle before the
+bus takes it. At the opening edge the bus must take the old count while
+the counter clears. The wire of about 900 um should cover that hold check
+against the later clock of the gated bus registers, and the ECO stage
+adds hold buffers where it does not. No term is added to the write
+enables, so the worst setup path of the base revision (capture state to
+``write_enable[3]``, +0.413 ns after the timing ECO) keeps its logic.
+
+Status update after the first drop
+----------------------------------
+
+OVERRUN reaches the link side with the status record update that the
+first dropped block starts. A reset of the sample domain that follows
+soon after decides whether the flag is in the status packet. Let ``t0`` be
+the ``sample_clk`` edge that ends the cycle in which the first dropped
+block opens. The sample cycle is 7.27 ns and the link cycle 8 ns.
+
+- At ``t0`` both ``overrun`` and ``status_update`` are set. ``pending``
+  follows one cycle later, and the request toggle flips and the record is
+  held at ``t0`` + 14.5 ns.
+- The first flop of the request synchronizer takes the toggle at the next
+  ``pipe_clk`` edge ``L1``, or one link cycle later if it goes
+  metastable. ``L1`` therefore lies between ``t0`` + 14.5 ns and
+  ``t0`` + 30.5 ns.
+- The toggle then passes the second synchronizer flop and the two delay
+  flops, at ``L1`` + 8, + 16 and + 24 ns, and the record is copied at
+  ``L1`` + 32 ns, provided that ``sample_reset_seen`` is still low in the
+  cycle before.
+- The sample reset pin sets the link side's capture flop at once. The
+  indication ``sample_reset_seen`` rises two link edges later, or three if
+  the first of them goes metastable. The copy is made only if the first
+  edge that can take the reset is at ``L1`` + 24 ns or later.
+- The copy is therefore always made when the reset pin falls after
+  ``L1`` + 16 ns, which is ``t0`` + 46.5 ns at the latest. It is never made
+  when the pin falls before ``L1`` + 8 ns, which is ``t0`` + 22.5 ns at the
+  earliest.
+
+The reset itself clears only the sample side's request, never the link
+side's copy of the record, so a copy once made is kept. We round the two
+bounds to 20 ns and 60 ns, which leaves 2.5 ns and 13.5 ns for clock
+insertion, clock-to-output and reset-pin delays. *Titlis-LAC interface*,
+section Requests that meet, states them. No other update can be in flight
+at the first drop, because the first droppable block opens at least three
+block times after the trigger's update.
 
 Clock leaf and scan chain
 -------------------------
@@ -1069,8 +1149,8 @@ Leaves 87 to 90 hang from ``clkbuf_14_8__f_sample_clk``
 The path from the port to each of the five leaves has 16 buffers and
 inverters, from ``clkbuf_0_sample_clk`` down, and no ``sg13g2_slgcp_1``,
 so the leaves are ungated. The only gated
-leaves of ``ring_write`` are those of the two bus clock gates, which close
-while a block is dropped.
+leaves of ``ring_write`` are those of the two bus clock gates, which open
+only for kept data words and header words.
 
 The new flops join ``clknet_leaf_88_sample_clk`` (``lost_blocks[3:0]``)
 and ``clknet_leaf_89_sample_clk`` (``lost_blocks[7:4]``). Each leaf then
@@ -1083,11 +1163,16 @@ The control registers of ``ring_write`` are on chain 2 (``scan_in[2]`` to
 centre on chains 0 and 1, and chain 2 is the only chain with flops within
 150 um of the pointer group. The new flops join chain 2 between
 ``u_ring_write.commit_pointer[3]`` (position 333) and
-``u_ring_write.done_pointer[3]`` (position 334). Chain 2 then holds 399
-flops against 391, 391 and 392 on the other sample-clock chains. That is a
-spread of 8 flops, over the base revision's limit of 3, and the ECO's
-sign-off configuration lists it as an exception. Shift takes 2% longer.
-Balancing instead would restitch other units' chains for no test gain.
+``u_ring_write.done_pointer[3]`` (position 334). Chain 2 would then hold
+399 flops against 391, 391 and 392 on the other sample-clock chains, a
+spread of 8. The ECO stage therefore restitches flops at the ends of
+chain 2's region onto the neighbouring sample-clock chains until the four
+chains differ by at most 3 flops, the base revision's limit, which holds
+for the ECO unchanged. Moving five flops gives 394, 393, 393 and 393.
+Only scan nets change and no cell moves, and shift takes less than 1%
+longer. The scan targets of the floorplan check and the scan shift
+simulation through every chain run on the ECO's netlist as on the base
+revision's.
 
 Cell estimate
 -------------
@@ -1138,22 +1223,32 @@ byte rather than predicting the drop pattern.
   256 blocks read 254, 255 and 255, and the time stamps give the exact
   count.
 - Windows 0 to 4 with the host silent after the trigger: kept blocks and
-  trigger block written with spare byte 0, first drop no earlier than
-  block ``9 - K``.
+  trigger block written with spare byte 0, and the first drop exactly at
+  block ``9 - K``. The host then resumes, and the ``K`` kept blocks and the
+  trigger block arrive whole and in order before any later block. A
+  mutant in which ``ring_room`` lags by one slot must fail it.
+- A kept block followed directly by a dropped block, with and without a
+  STOP in the dropped block: the kept block's pointer step within two
+  cycles of its last data word, and the block arrives complete.
 - Room returning in the middle of a dropped block: the block stays
   dropped and the next one is written.
 - STOP while a dropped block is open, in the cycle in which a dropped block
   opens, and in the cycle in which the block after a gap opens.
 - LENGTH reached with blocks dropped, the LENGTH's last block dropped
   included: end reason LENGTH, full count, trailing loss from the status.
-- ``sample_rst_n`` while blocks are dropped, at 20 ns and at 100 ns after
-  the first drop and in mid-burst: RESET status, OVERRUN as specified.
+- ``sample_rst_n`` while blocks are dropped, 19 ns and 60 ns after ``t0``
+  of the first drop, each at eight phases of ``pipe_clk``, and in
+  mid-burst: RESET status, OVERRUN clear at 19 ns and set at 60 ns.
 - ``pipe_rst_n`` while blocks are dropped: RESET status after link up with
-  OVERRUN set and a block count of 0.
+  OVERRUN set and a block count of 0. Also with the first drop in the
+  first cycle of ``pipe_reset_seen``.
 - Both resets while blocks are dropped, then a new capture: power-on
   state, spare bytes 0 and OVERRUN clear.
-- An ARM after a capture with drops: OVERRUN clear and the count at 0 from
-  the first block.
+- An ARM after a capture that ended by STOP while a dropped block was
+  open, so that the count is at least 1 at the ARM, and the trigger in
+  the new capture's first block: OVERRUN clear and spare byte 0 in that
+  block. A mutant that leaves out the ``capture_start`` clear must fail
+  it.
 - The workload (12 channels at 275 MS/s, window 4, trigger at a block end):
   ``FIGURE stream_mbps`` at least 3,300, ``FIGURE overrun_blocks`` 0,
   every spare byte 0 and OVERRUN clear.
