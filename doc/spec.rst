@@ -1174,38 +1174,52 @@ longer. The scan targets of the floorplan check and the scan shift
 simulation through every chain run on the ECO's netlist as on the base
 revision's.
 
-Cell estimate
--------------
+Cell count
+----------
 
-The estimate counts the logic of each changed register's cone that the
-ECO computes anew. Cells of a cone whose function does not change are
-reused.
+The ECO copies the logic of each changed register's cone that the base
+netlist has nowhere else. Cells of a cone whose function does not change
+are reused. We synthesized the patched RTL of commit 0a70253 and compared
+it with the final netlist of sign-off run 6 (commit 1c8294e) in the ECO
+stage's difference step, which found 38 changed register inputs and 133
+cells to add.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20
 
    * - Part
-     - Cells added, estimate
+     - Cells added
    * - ``lost_blocks``: 8 flops, saturating increment, clear and hold
-     - 48
-   * - Spare byte: header word 0 decode, 8 AND gates, 16 muxes
-     - 25
+     - 39
+   * - Spare byte at both bus registers
+     - 35
    * - ``open_slot`` step enable
-     - 3
+     - 7
    * - ``state``, ``capture_active``, ``end_reason``
-     - 8
+     - 12
    * - ``overrun``, ``status_update``
-     - 5
-   * - ``valid_pairs``: new select and per-bit muxes
-     - 25
+     - 6
+   * - ``valid_pairs``: new select
+     - 34
    * - Total
-     - about 115
+     - 133
 
-That leaves about 35 cells of the 150 for hold and repair buffers. The new
-cells go into the space beside ``ring_write`` and ``capture_ctrl``, which
-is kept at about 50% density with plain fill, so we expect few moved
-cells. The ECO stage reports the added and moved counts.
+Synthesis builds every spare-byte bit as an AND-OR pair, because it uses
+no two-input mux cell, and ``valid_pairs`` needs new logic in every bit
+because both its enable and its select change. Writing the spare byte as
+a separate load after the base revision's bus mux gave 133 cells, against
+154 for a mux inside the header branch. Clearing the count on the keep
+decision instead of ``ring_room`` gave 145, and loading zero into
+``valid_pairs`` at a drop gave 151, so neither was kept.
+
+That leaves 17 cells of the 150 for hold and repair buffers. Eight
+repeaters on the count's 900 um nets and a hold buffer on every bus input
+of the spare byte would take 24, so the ECO stage must show that most of
+those bus inputs meet hold without a buffer. The new cells go into the
+space beside ``ring_write`` and ``capture_ctrl``, which is kept at about
+50% density with plain fill, so we expect few moved cells. The ECO stage
+reports the added and moved counts.
 
 Tests
 -----
