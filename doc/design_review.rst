@@ -212,3 +212,119 @@ has not run.
        run, and ``test=stop`` with gaps of up to 3,000 cycles in
        ``sample_valid`` passes at d9ffd9c. A gap of 2^24 cycles is too long
        for the testbench and is not simulated.
+
+ECO plan review
+===============
+
+The ECO plan (*Titlis-LAC specification*, sections Overrun in the ECO
+revision and ECO revision) was reviewed before its RTL patch was written,
+by a reviewer who had no part in it, given the requirements, the
+specification and the plan. The review found four faults (rows E1 to E4)
+and nine places where two engineers would build differently (rows A1 to
+A9). Each row is settled in the specification or the interface, and the
+patch at commit 0a70253 implements the result. It also recomputed two
+figures of the base plan, the middle channel (112.51 um) and the link
+rate (3,733 Mb/s), which are corrected where they stand. No ECO test has
+run yet, so every test named below is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 31 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The eight new flops on chain 2 gave 399 flops against 391, 391 and
+       392, a spread of 8 against the limit of 3, and the plan waived it.
+     - medium
+     - The ECO stage restitches flops at the ends of chain 2's region onto
+       the neighbouring chains until the spread is at most 3. No
+       exception.
+     - The floorplan and scan check and the scan shift simulation on the
+       ECO netlist (planned)
+   * - E2
+     - The 60 ns bound for OVERRUN at a sample reset was not derived, and
+       the 20 ns test point could not fail.
+     - medium
+     - The edges of the update are fixed and the bounds derived: clear
+       below ``t0`` + 20 ns, set from ``t0`` + 60 ns.
+     - Sample resets at 19 ns and 60 ns after ``t0``, each at eight link
+       clock phases (planned)
+   * - E3
+     - The count was said to be stable for a block's time before the bus
+       takes it, which is false after ``capture_start``.
+     - low
+     - Sentence removed. The count-to-bus path stays single-cycle with no
+       exception.
+     - ARM after a capture ended by STOP in a dropped block, spare byte 0
+       in the first block, and a mutant without the ``capture_start``
+       clear (planned)
+   * - E4
+     - "First drop no earlier than block ``9 - K``" passes a ``ring_room``
+       that lags by one slot.
+     - low
+     - The test asserts the first drop exactly at block ``9 - K`` and the
+       kept blocks in order after the host resumes.
+     - The window test and a ``ring_room`` off-by-one mutant (planned)
+   * - A1
+     - The bus gates were said to close while a block is dropped, which
+       would block the last written block's header words 2 and 3.
+     - low
+     - The gates open for kept data words and header words. Words 2 and 3
+       take their slot from the block record and wait only for kept data.
+     - A kept block followed by a dropped one, with and without STOP
+       (planned)
+   * - A2
+     - Whether the bus takes header word 0 at the opening edge, and whose
+       ``header_address`` it reads.
+     - low
+     - At the opening edge, old count. ``header_address`` is shared and
+       qualifies only the bus that takes the header word.
+     - Spare byte checked on every written block (planned)
+   * - A3
+     - Which ``block_keep`` and cycle select ``valid_pairs`` for a STOP in
+       an opening cycle.
+     - low
+     - The ``block_keep`` register in the ``stop_pad`` cycle, which always
+       belongs to the counted block.
+     - STOP in the opening cycle of a dropped block and of the block after
+       a gap (planned)
+   * - A4
+     - What ENDING waits for when the padded block is dropped.
+     - low
+     - ``ring_settled``, every kept block complete and committed. The
+       dropped block's padding is not waited for.
+     - STOP while a dropped block is open (planned)
+   * - A5
+     - ``stop_pad`` was argued unchanged only for one form of its logic.
+     - low
+     - ``stop_pad`` is set only after ``stop_now`` in RUNNING and has no
+       overrun or LENGTH term.
+     - Equivalence of the ECO netlist with the patched RTL (planned)
+   * - A6
+     - The trailing-loss formula missed the kept blocks ``K``.
+     - low
+     - LENGTH + ``K`` less status word 1, less the spare bytes.
+     - LENGTH reached with blocks dropped (planned)
+   * - A7
+     - Whether a drop in the cycle in which the link reset is seen counts.
+     - low
+     - It counts. OVERRUN is set by a drop up to and including the first
+       cycle of ``pipe_reset_seen``.
+     - ``pipe_rst_n`` while blocks are dropped (planned)
+   * - A8
+     - A leaf gated open only during a capture would miss
+       ``capture_start``.
+     - low
+     - The rule asks for an ungated leaf. Leaves 88 and 89 are ungated.
+     - Leaf check in the base netlist, clock check on the ECO layout
+       (planned)
+   * - A9
+     - Whether ``capture_start`` already reaches ``ring_write``.
+     - low
+     - It does. The one new port carries ``block_keep`` from the packer to
+       ``capture_ctrl``, both in the south band.
+     - The patch at 0a70253
