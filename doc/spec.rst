@@ -984,10 +984,12 @@ These existing registers change their next state.
        dropped block takes no slot. The slot that a dropped block's words
        carry is not used, because they are never written and never hold
        back a header word.
-   * - ``u_capture_ctrl.state``, ``u_capture_ctrl.capture_active``
-     - 3
+   * - ``u_capture_ctrl.state[0]``, ``u_capture_ctrl.capture_active``
+     - 2
      - ``end_now`` loses the term ``room_end`` and becomes
        ``stop_now | length_end``, so an overrun no longer leads to ENDING.
+       ``state[1]`` is high in both RUNNING and ENDING and keeps its
+       function.
    * - ``u_capture_ctrl.end_reason``
      - 3
      - The OVERRUN code is never loaded.
@@ -1021,14 +1023,15 @@ The changed registers are, by hierarchical RTL name:
    u_ring_write.g_bus[0].bus_data[31:24]
    u_ring_write.g_bus[1].bus_data[31:24]
    u_packer.open_slot[2:0]
-   u_capture_ctrl.state[1:0]
+   u_capture_ctrl.state[0]
    u_capture_ctrl.capture_active
    u_capture_ctrl.end_reason[2:0]
    u_capture_ctrl.overrun
    u_capture_ctrl.status_update
    u_capture_ctrl.valid_pairs[11:0]
 
-That is 47 registers, 8 new and 39 changed. Every other register keeps its
+That is 46 registers, 8 new and 38 changed, and the comparison of the
+synthesized netlists under Cell count finds exactly these. Every other register keeps its
 next-state function. ``stop_pad`` is set only at the edge after
 ``stop_now`` in RUNNING, and ``stop_pending`` is cleared with every end of
 a capture. Both read ``end_now`` but keep their functions, because
