@@ -1,0 +1,641 @@
+# LIBRARIES AND DESIGN
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(ECO_START_DB)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)/eco_apply
+file mkdir $reports
+set units [$block getDefUnits]
+
+# NAMES
+# Names read from the netlist carry brackets bare, and the database escapes those that are not
+# bus bits.
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} $name]] }
+    return $inst
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [centre [$iterm getInst]] }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return ""
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# EDITS
+# The edit file lists the new nets and cells, each pin of a new cell, and each input of an
+# existing register or macro that moves to another net. 'old' names the existing nets that
+# carry the wanted function (buffered copies included), 'new' a net that the ECO adds.
+set new_nets {}
+set new_cells {}
+set cell_pins [dict create]
+set sinks {}
+proc eco_net {name} { lappend ::new_nets $name }
+proc eco_cell {name master role} { lappend ::new_cells [list $name $master $role] }
+proc eco_pin {cell pin kind nets} { dict lappend ::cell_pins $cell [list $pin $kind $nets] }
+proc eco_sink {inst pin kind nets} { lappend ::sinks [list $inst $pin $kind $nets] }
+source $::env(ECO_EDITS)
+puts "ECO: [llength $new_cells] cells, [llength $new_nets] nets and [llength $sinks] moved inputs to apply"
+
+# The router records the changes from here on.
+remove_fillers
+global_route -start_incremental
+
+set touched [dict create]
+foreach name $new_nets {
+    if {[find_net $name] ne "NULL"} { error "ECO: net $name already exists" }
+    dict set touched $name [odb::dbNet_create $block $name]
+}
+set added [dict create]
+set registers {}
+foreach item $new_cells {
+    lassign $item name master_name role
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "ECO: no cell $master_name" }
+    if {[find_inst $name] ne "NULL"} { error "ECO: instance $name already exists" }
+    set inst [odb::dbInst_create $block $master $name]
+    dict set added $name $inst
+    if {$role eq "register"} { lappend registers $name }
+}
+
+# FIRST PLACES
+# Each new cell starts at the mean of the existing registers it feeds and of the new cells
+# it joins, and keeps to the band of the registers its logic ends at: the band below the
+# SRAM rows, the channel between them or the band above. A cell placed across a row would
+# reach its registers only round it. The drivers of existing nets count only for a cell that
+# has nothing else to go by.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set lower_bottom [$core yMax]
+set lower_top [$core yMin]
+set upper_bottom [$core yMax]
+set upper_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 < $middle} {
+        set lower_bottom [expr {min($lower_bottom, [$box yMin])}]
+        set lower_top [expr {max($lower_top, [$box yMax])}]
+    } else {
+        set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+        set upper_top [expr {max($upper_top, [$box yMax])}]
+    }
+}
+set halo [expr {10 * $units}]
+set bands [dict create \
+    south [list [$core yMin] [expr {$lower_bottom - $halo}]] \
+    channel [list [expr {$lower_top + $halo}] [expr {$upper_bottom - $halo}]] \
+    north [list [expr {$upper_top + $halo}] [$core yMax]]]
+dict for {band span} $bands {
+    puts [format "ECO: %s band from y %.2f to %.2f um" $band [expr {double([lindex $span 0]) / $units}] \
+        [expr {double([lindex $span 1]) / $units}]]
+}
+
+proc band_of {point} {
+    set y [lindex $point 1]
+    set best ""
+    set best_distance 1e30
+    dict for {band span} $::bands {
+        lassign $span low high
+        set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+        if {$distance < $best_distance} {
+            set best $band
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc in_band {point band} {
+    lassign [dict get $::bands $band] low high
+    list [lindex $point 0] [expr {min(max([lindex $point 1], $low), $high)}]
+}
+
+proc mean {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+set anchors [dict create]
+foreach item $sinks {
+    lassign $item inst_name pin kind nets
+    if {$kind ne "new"} continue
+    set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} { error "ECO: no instance $inst_name" }
+    dict lappend anchors [lindex $nets 0] [centre $inst]
+}
+set readers [dict create]
+set drivers [dict create]
+set far [dict create]
+dict for {name pins} $cell_pins {
+    set points {}
+    foreach item $pins {
+        lassign $item pin kind nets
+        if {$kind eq "old"} {
+            set place [driver_place [find_net [lindex $nets 0]]]
+            if {$place ne ""} { lappend points $place }
+        } elseif {$kind eq "new"} {
+            set mterm [[[dict get $added $name] getMaster] findMTerm $pin]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                dict set drivers [lindex $nets 0] $name
+            } else {
+                dict lappend readers [lindex $nets 0] $name
+            }
+        }
+    }
+    dict set far $name $points
+}
+
+# Each cell's band is that of the registers it feeds, passed back through the new cells.
+set home [dict create]
+dict for {net points} $anchors {
+    if {![dict exists $drivers $net]} continue
+    set votes [dict create]
+    foreach point $points { dict incr votes [band_of $point] }
+    set best ""
+    dict for {band count} $votes {
+        if {$best eq "" || $count > [dict get $votes $best]} { set best $band }
+    }
+    dict set home [dict get $drivers $net] $best
+}
+for {set round 0} {$round < 64} {incr round} {
+    set progress 0
+    foreach item $new_cells {
+        set name [lindex $item 0]
+        if {[dict exists $home $name]} continue
+        foreach pinitem [dict get $cell_pins $name] {
+            lassign $pinitem pin kind nets
+            set net [lindex $nets 0]
+            if {$kind ne "new" || [dict exists $drivers $net] && [dict get $drivers $net] ne $name} continue
+            if {![dict exists $readers $net]} continue
+            foreach reader [dict get $readers $net] {
+                if {[dict exists $home $reader]} {
+                    dict set home $name [dict get $home $reader]
+                    set progress 1
+                    break
+                }
+            }
+            if {[dict exists $home $name]} break
+        }
+    }
+    if {!$progress} break
+}
+foreach item $new_cells {
+    set name [lindex $item 0]
+    if {![dict exists $home $name]} { dict set home $name channel }
+}
+
+set position [dict create]
+foreach item $new_cells {
+    set name [lindex $item 0]
+    set points [dict get $far $name]
+    if {![llength $points]} { set points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] $middle]] }
+    dict set position $name [in_band [mean $points] [dict get $home $name]]
+}
+for {set round 0} {$round < 40} {incr round} {
+    foreach item $new_cells {
+        set name [lindex $item 0]
+        set points {}
+        foreach pinitem [dict get $cell_pins $name] {
+            lassign $pinitem pin kind nets
+            if {$kind ne "new"} continue
+            set net [lindex $nets 0]
+            if {[dict exists $drivers $net] && [dict get $drivers $net] ne $name} {
+                lappend points [dict get $position [dict get $drivers $net]]
+            }
+            if {[dict exists $anchors $net]} { lappend points {*}[dict get $anchors $net] }
+            if {[dict exists $readers $net]} {
+                foreach reader [dict get $readers $net] {
+                    if {$reader ne $name} { lappend points [dict get $position $reader] }
+                }
+            }
+        }
+        if {![llength $points]} { set points [dict get $far $name] }
+        if {[llength $points]} { dict set position $name [in_band [mean $points] [dict get $home $name]] }
+    }
+}
+set homes [open $reports/bands.txt w]
+dict for {name band} $home { puts $homes "$name $band" }
+close $homes
+
+# CONNECTIONS
+# Of the existing nets that carry a function, the one that already passes nearest is taken,
+# so that the new load adds little wire, among those with fewer than eight loads where there
+# is one, the kit's fanout limit.
+proc net_distance {net place} {
+    set best 1e30
+    foreach iterm [$net getITerms] {
+        set d [distance [centre [$iterm getInst]] $place]
+        if {$d < $best} { set best $d }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set d [distance [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $place]
+        if {$d < $best} { set best $d }
+    }
+    return $best
+}
+
+proc nearest_net {nets place} {
+    set best ""
+    set best_cost 1e30
+    foreach name $nets {
+        set net [find_net $name]
+        if {$net eq "NULL"} { error "ECO: no net $name" }
+        if {[driver_place $net] eq ""} continue
+        set cost [net_distance $net $place]
+        if {[load_count $net] >= 8} { set cost [expr {$cost + 1e12}] }
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "ECO: none of $nets has a driver" }
+    return $best
+}
+
+set rewired [open $reports/connections.txt w]
+dict for {name pins} $cell_pins {
+    set inst [dict get $added $name]
+    set place [dict get $position $name]
+    foreach item $pins {
+        lassign $item pin kind nets
+        if {$kind eq "clock"} continue
+        if {$kind eq "new"} {
+            set net [dict get $touched [lindex $nets 0]]
+        } else {
+            set net [nearest_net $nets $place]
+            dict set touched [$net getName] $net
+        }
+        [$inst findITerm $pin] connect $net
+        puts $rewired "$name/$pin [$net getName]"
+    }
+}
+foreach item $sinks {
+    lassign $item inst_name pin kind nets
+    set inst [find_inst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$kind eq "new"} {
+        set net [dict get $touched [lindex $nets 0]]
+    } else {
+        set net [nearest_net $nets [centre $inst]]
+    }
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set touched [$old getName] $old
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+    puts $rewired "[$inst getName]/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] -> [$net getName]"
+}
+
+# NEW REGISTERS
+# New flops join the leaves of the free-running sample clock that clock the named registers,
+# nearest first, up to eight sinks a leaf. Each takes the scan enable of its nearest existing scan flop, and
+# the new flops are stitched into the chain after the named register.
+# The leaves are those that clock the named registers, each traced back to the clock port
+# through buffers and inverters alone, so that no clock gate can stop the new flops.
+proc ungated {net port} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] || [llength $inputs] != 1} { return 0 }
+        set net [lindex $inputs 0]
+    }
+    return 0
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    set match 0
+    foreach pattern $::env(ECO_CLOCK_REGISTERS) {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { set match 1 }
+    }
+    if {!$match} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![ungated $net $::env(ECO_CLOCK_PORT)]} {
+        error "ECO: [$inst getName] is clocked through a gate, so its leaf [$net getName] cannot take the new flops"
+    }
+    dict set leaves [$net getName] $net
+}
+if {![dict size $leaves]} { error "ECO: no register matches $::env(ECO_CLOCK_REGISTERS)" }
+set leaves [dict values $leaves]
+puts "ECO: clock leaves for the new flops: [lmap net $leaves { $net getName }]"
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![dict exists $added [$inst getName]]} {
+        lappend scan_flops $inst
+    }
+}
+set registers [lsort $registers]
+foreach name $registers {
+    set inst [dict get $added $name]
+    set place [dict get $position $name]
+    set best ""
+    set best_cost 1e30
+    foreach net $leaves {
+        if {[load_count $net] >= 8} continue
+        set cost [distance [driver_place $net] $place]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "ECO: the named clock leaves have no room for $name" }
+    [$inst findITerm CLK] connect $best
+    puts $rewired "$name/CLK [$best getName]"
+
+    set best ""
+    set best_cost 1e30
+    foreach flop $scan_flops {
+        set net [[$flop findITerm SCE] getNet]
+        if {$net eq "NULL" || [load_count $net] >= 8} continue
+        set cost [distance [centre $flop] $place]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "ECO: no scan enable net with room for $name" }
+    [$inst findITerm SCE] connect $best
+    dict set touched [$best getName] $best
+    puts $rewired "$name/SCE [$best getName]"
+}
+
+# SCAN CHAINS
+# The chain record lists each chain's flops in shift order. Names are split at tabs, since the
+# database escapes brackets.
+set chain_file [open $::env(ECO_BASE_CHAINS)]
+set order [dict create]
+foreach line [split [string trim [read $chain_file]] "\n"] {
+    lassign [split $line "\t"] line_chain line_position line_name
+    dict lappend order $line_chain $line_name
+}
+close $chain_file
+
+proc q_net {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+        [$inst findITerm Q] connect $net
+    }
+    return $net
+}
+
+proc place_of {name} { centre [find_inst $name] }
+
+if {[llength $registers]} {
+    set after [find_inst $::env(ECO_SCAN_AFTER)]
+    if {$after eq "NULL"} { error "ECO: no register $::env(ECO_SCAN_AFTER)" }
+    set chain ""
+    dict for {key names} $order {
+        set index [lsearch -exact $names [$after getName]]
+        if {$index >= 0} {
+            set chain $key
+            break
+        }
+    }
+    if {$chain eq ""} { error "ECO: $::env(ECO_SCAN_AFTER) is on no scan chain" }
+    set names [dict get $order $chain]
+    if {$index + 1 >= [llength $names]} { error "ECO: $::env(ECO_SCAN_AFTER) ends its chain" }
+    set before [find_inst [lindex $names [expr {$index + 1}]]]
+    set scan_in [[$before findITerm SCD] getNet]
+    [$before findITerm SCD] disconnect
+    set inserted {}
+    foreach name $registers {
+        set inst [dict get $added $name]
+        [$inst findITerm SCD] connect $scan_in
+        dict set touched [$scan_in getName] $scan_in
+        set scan_in [q_net $inst]
+        lappend inserted [$inst getName]
+    }
+    [$before findITerm SCD] connect $scan_in
+    dict set touched [$scan_in getName] $scan_in
+    dict set order $chain [linsert $names [expr {$index + 1}] {*}$inserted]
+    puts $rewired "chain $chain: [llength $inserted] flops after [$after getName]"
+
+    # BALANCE
+    # The chains of the same clock stay within two flops of each other. Each step moves one flop
+    # from a chain to one at least two flops shorter, where that adds least scan wire: its
+    # neighbours are joined and it goes between the two flops of the other chain that it lies
+    # nearest. Chains pass flops on to their neighbours this way. No cell moves.
+    set peers $::env(ECO_SCAN_PEERS)
+    while {1} {
+        set lengths [lmap peer $peers { llength [dict get $order $peer] }]
+        if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2} break
+
+        set best ""
+        foreach longest $peers {
+            set from [dict get $order $longest]
+            set from_places [lmap name $from { place_of $name }]
+            foreach shortest $peers {
+                set to [dict get $order $shortest]
+                if {[llength $from] - [llength $to] < 2} continue
+                set to_places [lmap name $to { place_of $name }]
+                for {set j 1} {$j + 1 < [llength $from]} {incr j} {
+                    if {[lsearch -exact $inserted [lindex $from $j]] >= 0} continue
+                    set here [lindex $from_places $j]
+                    set previous [lindex $from_places [expr {$j - 1}]]
+                    set next [lindex $from_places [expr {$j + 1}]]
+                    set saved [expr {[distance $previous $here] + [distance $here $next] - [distance $previous $next]}]
+                    for {set i 0} {$i + 1 < [llength $to]} {incr i} {
+                        set a [lindex $to_places $i]
+                        set b [lindex $to_places [expr {$i + 1}]]
+                        set cost [expr {[distance $a $here] + [distance $here $b] - [distance $a $b] - $saved}]
+                        if {$best eq "" || $cost < [lindex $best 0]} {
+                            set best [list $cost $j $i $longest $shortest]
+                        }
+                    }
+                }
+            }
+        }
+        if {$best eq ""} { error "ECO: no flop can move between the chains $peers" }
+        lassign $best cost j i longest shortest
+        set from [dict get $order $longest]
+        set to [dict get $order $shortest]
+        set moved [find_inst [lindex $from $j]]
+        set after_moved [find_inst [lindex $from [expr {$j + 1}]]]
+        set into [find_inst [lindex $to [expr {$i + 1}]]]
+
+        # Out of its chain: the next flop takes the moved flop's scan input.
+        set upstream [[$moved findITerm SCD] getNet]
+        [$moved findITerm SCD] disconnect
+        [$after_moved findITerm SCD] disconnect
+        [$after_moved findITerm SCD] connect $upstream
+        # Into the other chain, between positions i and i + 1.
+        set link [[$into findITerm SCD] getNet]
+        [$into findITerm SCD] disconnect
+        [$moved findITerm SCD] connect $link
+        [$into findITerm SCD] connect [q_net $moved]
+        foreach net [list $upstream $link [q_net $moved]] { dict set touched [$net getName] $net }
+
+        dict set order $longest [lreplace $from $j $j]
+        dict set order $shortest [linsert $to [expr {$i + 1}] [$moved getName]]
+        puts $rewired [format "chain %s to %s: %s between %s and %s (%.1f um more scan wire)" \
+            $longest $shortest [$moved getName] [lindex $to $i] [lindex $to [expr {$i + 1}]] \
+            [expr {double($cost) / $units}]]
+    }
+}
+
+# The chain record of the revision
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $order]] {
+    set rank 0
+    foreach name [dict get $order $chain] {
+        puts $record "$chain\t$rank\t$name"
+        incr rank
+    }
+}
+close $record
+foreach chain [lsort -integer [dict keys $order]] {
+    puts "ECO: chain $chain holds [llength [dict get $order $chain]] flops"
+}
+close $rewired
+
+# DEAD LOGIC
+# Gates whose outputs reach nothing after the rewiring are removed, repeatedly, since each
+# removal can leave its drivers without loads. Registers, macros, clock cells and physical
+# cells stay.
+set removed [open $reports/removed_cells.txt w]
+set removed_count 0
+while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} continue
+        if {[dict exists $added [$inst getName]]} continue
+        set outputs 0
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0} { set used 1 }
+        }
+        if {$outputs > 0 && !$used} { lappend dead $inst }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+        }
+        puts $removed "[$inst getName] [[$inst getMaster] getName]"
+        odb::dbInst_destroy $inst
+        incr removed_count
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                dict unset touched [$net getName]
+                odb::dbNet_destroy $net
+            } else {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+close $removed
+puts "ECO: $removed_count dead cells removed"
+
+# PLACEMENT
+# Only the new cells may move: every other cell is locked while they are legalized in the
+# gaps that the fill left.
+dict for {name inst} $added {
+    lassign [dict get $position $name] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $added [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set moves [open $reports/placed_cells.txt w]
+dict for {name inst} $added {
+    lassign [dict get $position $name] x y
+    lassign [$inst getLocation] px py
+    puts $moves [format "%s %s %.2f %.2f (%.1f um from its first place)" $name [[$inst getMaster] getName] \
+        [expr {double($px) / $units}] [expr {double($py) / $units}] \
+        [expr {(abs($px - $x) + abs($py - $y)) / double($units)}]]
+}
+close $moves
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+dict for {name net} $touched {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $touched] nets routed again"
+
+source $::env(FASTROUTE_TCL)
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/route_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$antennas > 0} { error "ECO: $antennas antenna violations after routing" }
+global_connect
+
+# OUTPUT
+# The result takes the place of the routed database, so that the timing ECO stage and the
+# final stage of the flow run on it unchanged.
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def

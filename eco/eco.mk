@@ -1,0 +1,148 @@
+ifndef ECO_RULES
+ECO_RULES = 1
+
+# OVERRUN ECO
+# The second revision, titlis_lac_eco. Its RTL and bench are the base revision's with the
+# patches below applied to a copy, and its layout is the base revision's final database with
+# the changed logic copied in by eco/apply.tcl.
+ECO_TOP = titlis_lac_eco
+ECO_BUILD = $(BUILD)/eco
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_DESIGN = eco/design.json
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_BASE_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+
+# CLOCK LEAVES AND SCAN
+# The new flops join the leaves of the free-running sample clock that clock the ring_write
+# pointers, and the scan chain after commit_pointer[3] (doc/spec.rst, ECO revision). The
+# leaves are found in the base layout, whose tree names them anew in each build.
+ECO_CLOCK_PORT = sample_clk
+ECO_CLOCK_REGISTERS = u_ring_write.commit_pointer* u_ring_write.done_pointer* u_ring_write.commit_step*
+ECO_SCAN_AFTER = u_ring_write.commit_pointer[3]$$_DFF_PN0_
+ECO_SCAN_PEERS = 0 1 2 3
+
+.PHONY: eco-source eco-synth eco-layout eco-gds
+eco-source: $(ECO_SOURCE)/applied
+
+# PATCHED SOURCES
+$(ECO_BUILD)/source.sum: FORCE
+	$(call stamp,$(ECO_BASE_SOURCES) $(ECO_PATCHES))
+
+$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+	touch $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The reference for the ECO's equivalence and sign-off; its gates are copied into the layout
+# only where the base revision has nothing equal.
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sum: $(ECO_SOURCE)/applied FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(FLOW_SDC) $(SYNTH_INPUTS),$(SYNTH_PARAMETERS))
+
+$(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sum
+	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
+	$(call SYNTHESIZE,$(ECO_SYNTH_DIR))
+	python3 scripts/count_cells.py $@ --liberty $(SLOW_LIB) | tee $(ECO_SYNTH_DIR)/cells.txt
+
+# EDITS
+# The changed inputs of registers and macros, and the gates that feed them, found by random
+# simulation of both netlists between registers.
+ECO_EDITS = $(ECO_BUILD)/edits.tcl
+ECO_LIBERTY = --liberty $(SLOW_LIB) --liberty $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+$(ECO_BUILD)/edits.sum: $(ECO_SYNTH_NETLIST) $(FINAL_GDS) FORCE
+	$(call stamp,$(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) scripts/eco_diff.py)
+
+$(ECO_EDITS): $(ECO_BUILD)/edits.sum
+	$(PIN) python3 scripts/eco_diff.py --base $(FINAL_NETLIST) --new $(ECO_SYNTH_NETLIST) $(ECO_LIBERTY) \
+		--hold scan_en=0 --hold scan_mode=0 --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 \
+		--inserted-port scan_out --tcl $@ --report $(ECO_BUILD)/edits.txt
+
+# LAYOUT
+# The edits on the base revision's final database, then the timing ECO and the final stage of
+# the flow, as a flow variant of its own.
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
+ECO_RESULTS = $(PLACE_DIR)/results/ihp-sg13g2/$(TOP)/eco
+ECO_ROUTED = $(ECO_RESULTS)/5_route.odb
+ECO_TIMED = $(ECO_RESULTS)/5_4_eco.odb
+ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
+ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
+ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+eco-layout: $(ECO_TIMED)
+eco-gds: $(ECO_FINAL_GDS)
+
+$(BUILD)/stamps/eco-apply.sum: $(ECO_EDITS) FORCE
+	$(call stamp,$(ECO_EDITS) $(PLACE_RESULTS)/6_final.odb eco/apply.tcl eco/eco.mk flow/route.mk tools/tools.mk)
+
+$(ECO_ROUTED): $(BUILD)/stamps/eco-apply.sum
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(PLACE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	ECO_START_DB=$(abspath $(PLACE_RESULTS)/6_final.odb) ECO_EDITS=$(abspath $(ECO_EDITS)) \
+		ECO_CLOCK_PORT=$(ECO_CLOCK_PORT) ECO_CLOCK_REGISTERS='$(ECO_CLOCK_REGISTERS)' ECO_SCAN_AFTER='$(ECO_SCAN_AFTER)' \
+		ECO_BASE_CHAINS=$(abspath $(SCAN_CHAINS)) ECO_SCAN_PEERS="$(ECO_SCAN_PEERS)" \
+		$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/apply.tcl) RUN_LOG_NAME_STEM=5_eco_apply
+	test -f $@
+
+$(ECO_TIMED): $(ECO_ROUTED) eco/timing.tcl
+	rm -f $(ECO_RESULTS)/5_4_*
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+$(ECO_FINAL_GDS): $(ECO_TIMED)
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(ECO_TIMED) $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+	$(ECO_FLOW) do-gds
+
+# EQUIVALENCE
+# The ECO's final netlist, scan stitched, against the patched RTL, as the CI job does for the
+# base revision's placed netlist.
+ECO_EQUIV_DIR = $(ECO_BUILD)/equiv
+eco-equiv: $(ECO_EQUIV_DIR)/passed
+
+$(ECO_EQUIV_DIR)/inputs.sum: $(ECO_FINAL_GDS) FORCE
+	$(call stamp,$(ECO_FINAL_NETLIST) $(ECO_RTL_FILES) $(EQUIVALENCE_INPUTS))
+
+$(ECO_EQUIV_DIR)/passed: $(ECO_EQUIV_DIR)/inputs.sum
+	rm -f $@
+	$(EQUIVALENCE) $(ECO_EQUIV_DIR)/run $(ECO_FINAL_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_RTL_FILES)
+	touch $@
+
+# SIGN-OFF OF THE ECO REVISION
+# The sign-off command with the revision's configuration, the own checks on its layout, the
+# scan shift through every chain of its netlist, its four-state reset simulation, the outline
+# and scan check of its layout, and the equivalence job.
+ECO_SIGNOFF_DIR = $(BUILD)/signoff-eco
+ECO_OWN_DIR = $(BUILD)/own/$(ECO_TOP)
+.PHONY: eco-equiv
+signoff-eco: $(ECO_FINAL_GDS)
+	failed=0; \
+	$(PIN) signoff run signoff/$(ECO_TOP).toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory own-checks REVISION_DEF=$(ECO_FINAL_DEF) REVISION_GDS=$(ECO_FINAL_GDS) \
+		REVISION_SIGNOFF=$(ECO_SIGNOFF_DIR) REVISION_OUT=$(ECO_OWN_DIR) || failed=1; \
+	python3 scripts/check_floorplan.py $(ECO_FINAL_DEF) --config flow/config.mk \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF) || failed=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+		OWNSIM_DIR=$(ECO_OWN_DIR) || failed=1; \
+	python3 scripts/xsim.py --design $(ECO_DESIGN) --netlist synth=$(ECO_SYNTH_NETLIST) \
+		--netlist final=$(ECO_FINAL_NETLIST) $(addprefix --model ,$(CELL_MODELS)) \
+		--simulator "$(PIN) $(SIMULATE)" --out $(ECO_OWN_DIR)/xsim || failed=1; \
+	$(MAKE) --no-print-directory eco-equiv || failed=1; \
+	test $$failed -eq 0
+
+# HAND-OFF VIEWS OF BOTH REVISIONS
+views-all: $(FINAL_GDS) $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views VIEWS_REVISION=$(ECO_TOP) VIEWS_FINAL=$(ECO_RESULTS)/6_final
+	$(MAKE) --no-print-directory views-cases
+
+endif
