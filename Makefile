@@ -260,19 +260,44 @@ views-cases: $(VIEWS_REFERENCE) $(BUILD)/views/$(TOP)/$(TOP).v
 		&& grep -q 'at fast: READBACK FAILED' $(VIEWS_CASES)/not_standalone.txt
 
 # SIGN-OFF
-# From a clean checkout: the layout to GDS, the feed points for static IR drop, the sign-off
-# command, and the project's own checks of what the command does not measure. Every part runs,
-# and the target fails if any did.
+# From a clean checkout: both revisions to GDS, the feed points for static IR drop, the sign-off
+# command on each, the project's own checks of what the command does not measure, and the
+# hand-off views. Every part runs, and the target fails if any did. SIGNOFF_ARGS=--record
+# renews the run record.
 SIGNOFF_DIR = $(BUILD)/signoff-full
+SIGNOFF_ARGS ?=
 LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
-signoff: $(FINAL_GDS)
+.PHONY: signoff-base signoff-eco views-all
+signoff:
+	scripts/run_checks.sh signoff-base signoff-eco views-all
+
+signoff-base: $(FINAL_GDS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/titlis_lac.power.toml
 	failed=0; \
-	$(PIN) signoff run signoff/titlis_lac.toml --out $(SIGNOFF_DIR) || failed=1; \
-	python3 scripts/utilization.py $(FINAL_DEF) $(LEFS) || failed=1; \
-	$(PIN) python3 scripts/clock_check.py $(FINAL_DEF) --sdc $(FLOW_SDC) \
-		--spef-dir $(SIGNOFF_DIR)/parasitics --out $(BUILD)/clock-check || failed=1; \
-	python3 scripts/topmetal2_check.py $(FINAL_GDS) || failed=1; \
+	$(PIN) signoff run signoff/titlis_lac.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory own-checks REVISION_DEF=$(FINAL_DEF) REVISION_GDS=$(FINAL_GDS) \
+		REVISION_SIGNOFF=$(SIGNOFF_DIR) REVISION_OUT=$(BUILD)/own/$(TOP) || failed=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+		OWNSIM_DIR=$(BUILD)/own/$(TOP) || failed=1; \
+	$(MAKE) --no-print-directory xsim || failed=1; \
+	test $$failed -eq 0
+
+# OWN CHECKS OF ONE REVISION
+# Routed utilization, clock slew and skew at every corner and mode, TopMetal2, and the scan
+# enable's slack in shift mode, from the parasitics that sign-off extracted.
+own-checks:
+	mkdir -p $(REVISION_OUT)
+	failed=0; \
+	python3 scripts/utilization.py $(REVISION_DEF) $(LEFS) || failed=1; \
+	$(PIN) python3 scripts/clock_check.py $(REVISION_DEF) --sdc $(FLOW_SDC) \
+		--spef-dir $(REVISION_SIGNOFF)/parasitics --out $(REVISION_OUT)/clock-check || failed=1; \
+	python3 scripts/topmetal2_check.py $(REVISION_GDS) || failed=1; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		SLACK_DEF=$(REVISION_DEF) SLACK_CORNER=$$corner SLACK_SPEF=$(REVISION_SIGNOFF)/parasitics/$$corner.spef \
+		SLACK_SDC=$(FLOW_SDC) $(PIN) openroad -no_splash -exit scripts/scan_enable_slack.tcl \
+		> $(REVISION_OUT)/scan_enable_$$corner.log 2>&1 || failed=1; \
+		grep '^scan_en' $(REVISION_OUT)/scan_enable_$$corner.log || failed=1; \
+	done; \
 	test $$failed -eq 0
 
 # PLACEMENT CHECK
@@ -341,6 +366,22 @@ function:
 # Outside CI: the model checker's runs take a few minutes.
 include murphi/model.mk
 
+# MUTANT PROOFS
+# Outside CI: each mutant that no test can catch is proved equal to the RTL at its unit's
+# ports, and a change that shows at the ports must come out as a difference (exit 1).
+MUTANT_DIR = $(BUILD)/mutant-proofs
+MUTANT_CASES = $(wildcard tests/mutants/*.toml)
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	failed=0; \
+	for case in $(MUTANT_CASES); do \
+		$(PIN) python3 scripts/mutant_proof.py $$case --out $(MUTANT_DIR)/$$(basename $$case .toml) || failed=1; \
+	done; \
+	$(PIN) python3 scripts/mutant_proof.py tests/cases/mutant_proof_observable.toml --out $(MUTANT_DIR)/observable; \
+	test $$? -eq 1 || failed=1; \
+	test $$failed -eq 0
+
 # OWN SIMULATIONS
 # A pattern shifted through every scan chain of the final netlist, and a four-state run of the
 # RTL and the synthesized netlist through their resets. SCAN_NETLIST=$(PLACED_NETLIST) checks
@@ -364,3 +405,6 @@ scan-sim: $(SCAN_NETLIST)
 xsim: $(SYNTH_NETLIST)
 	python3 scripts/xsim.py --design design.json --netlist synth=$(SYNTH_NETLIST) \
 		$(addprefix --model ,$(CELL_MODELS)) --simulator "$(PIN) $(SIMULATE)" --out $(OWNSIM_DIR)/xsim
+
+# OVERRUN ECO
+include eco/eco.mk
