@@ -120,3 +120,10 @@ scheme = "reset"
 from = ["sample_rst_n", "pipe_rst_n"]
 modes = ["func"]
 reason = "reset pins, asserted asynchronously and released through reset synchronizers; each also sets the partner indication of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n", "pipe_rst_n"]
+to = ["u_sample_reset.held", "u_sample_reset.meta", "u_pipe_reset.held", "u_pipe_reset.meta"]
+modes = ["shift"]
+reason = "in shift mode the reset pins reach only their own two-flop synchronizers, whose outputs scan_mode holds inactive"
