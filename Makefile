@@ -355,7 +355,7 @@ ci:
 
 # Every command that the flow and the checks call must be on the path.
 check-tools:
-	@for tool in signoff verilator yosys openroad $(TOOL_COMMANDS); do \
+	@for tool in signoff verilator yosys openroad sta klayout $(TOOL_COMMANDS); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
