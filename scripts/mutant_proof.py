@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import tomllib
+
+CELL_MODEL = "tests/formal/sg13g2_slgcp_1.sv"
+
+
+def read_case(path):
+    with open(path, "rb") as handle:
+        case = tomllib.load(handle)
+    for key in ("top", "sources", "edit"):
+        if key not in case:
+            sys.exit(f"{path}: no '{key}'")
+    return case
+
+
+def mutate(case, out):
+    """Copy the changed file, and the top's file where it is another, with their modules renamed."""
+    edit = case["edit"]
+    texts = {edit["file"]: pathlib.Path(edit["file"]).read_text()}
+    found = texts[edit["file"]].count(edit["find"])
+    if found != 1:
+        sys.exit(f"{edit['file']}: the text to change is found {found} times")
+    texts[edit["file"]] = texts[edit["file"]].replace(edit["find"], edit["replace"])
+    top_file = case.get("top_file", edit["file"])
+    texts.setdefault(top_file, pathlib.Path(top_file).read_text())
+
+    names = [name for text in texts.values() for name in re.findall(r"^module\s+(\w+)", text, re.M)]
+    if case["top"] not in names:
+        sys.exit(f"module {case['top']} is not in {top_file}")
+    copy = "\n".join(texts.values())
+    for name in names:
+        copy = re.sub(rf"^module\s+{name}\b", f"module {name}_mutant", copy, flags=re.M)
+        copy = re.sub(rf"^(\s+){name}(?=\s+(#|\w+\s*\())", rf"\1{name}_mutant", copy, flags=re.M)
+    path = out / "mutant.sv"
+    path.write_text(copy)
+    return path
+
+
+def read_ports(case, out):
+    """Ports of the original unit, as Yosys elaborates them."""
+    sources = [CELL_MODEL] + case["sources"]
+    script = f"read_slang -D FUNCTIONAL --top {case['top']} {' '.join(sources)}; write_json {out / 'ports.json'}"
+    subprocess.run(["yosys", "-q", "-p", script], check=True, stdout=subprocess.DEVNULL)
+    module = json.loads((out / "ports.json").read_text())["modules"][case["top"]]
+    return [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
+
+
+def write_miter(case, ports, out):
+    """Both copies on the same inputs, each output compared in every step or under its condition."""
+    clock = case.get("clock", "clk")
+    reset = case.get("reset", "rst_n")
+    held = case.get("held", {})
+    when = case.get("compare_when", {})
+    inputs = [(name, width) for name, direction, width in ports if direction == "input" and name not in held]
+    outputs = [(name, width) for name, direction, width in ports if direction == "output"]
+    for name in when:
+        if name not in dict(outputs):
+            sys.exit(f"compare_when names {name}, which is no output of {case['top']}")
+
+    lines = ["module proof_miter ("]
+    lines.append(",\n".join(f"  input logic [{width - 1}:0] {name}" for name, width in inputs))
+    lines.append(");")
+    for name, width in outputs:
+        lines.append(f"  logic [{width - 1}:0] original_{name};")
+        lines.append(f"  logic [{width - 1}:0] mutant_{name};")
+    lines.append("")
+
+    for copy, module in (("original", case["top"]), ("mutant", case["top"] + "_mutant")):
+        pins = [f"    .{name} ({name})" for name, _ in inputs]
+        pins += [f"    .{name} ({value})" for name, value in held.items()]
+        pins += [f"    .{name} ({copy}_{name})" for name, _ in outputs]
+        lines.append(f"  {module} u_{copy} (")
+        lines.append(",\n".join(pins))
+        lines.append("  );")
+        lines.append("")
+
+    # Inputs come from flops of the same clock, so they change only after a rising edge.
+    # The reset is asserted at any time and released on an edge, as by a reset synchronizer.
+    steady = [name for name, _ in inputs if name not in (clock, reset)]
+    lines.append("  logic started = 1'b0;")
+    lines.append("")
+    lines.append("  always @($global_clock) begin")
+    lines.append("    started <= 1'b1;")
+    lines.append("    if (!started) begin")
+    lines.append(f"      assume (!{reset});")
+    lines.append(f"    end else if (!$rose({clock})) begin")
+    lines.append(f"      assume ($stable({reset}) || !{reset});")
+    for name in steady:
+        lines.append(f"      assume ($stable({name}));")
+    lines.append("    end")
+    lines.append("  end")
+    lines.append("")
+
+    lines.append("  always @(*) begin")
+    for name, _ in outputs:
+        check = f"original_{name} == mutant_{name}"
+        if name in when:
+            check = f"!({when[name].replace('@', 'original_')}) || {check}"
+        lines.append(f"    assert ({check});")
+    lines.append("  end")
+    lines.append("")
+    lines.append("endmodule")
+    path = out / "miter.sv"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def write_script(case, mutant, miter, out):
+    sources = [CELL_MODEL] + case["sources"] + [str(mutant)]
+    script = [
+        f"read_slang -D FUNCTIONAL --top {case['top']} --top {case['top']}_mutant {' '.join(sources)}",
+        f"read_verilog -formal -sv {miter}",
+        "prep -top proof_miter",
+        "flatten",
+        "setundef -zero -init",
+        "clk2fflogic",
+        "setundef -undriven -anyseq",
+        "opt -fast",
+        "techmap",
+        "opt -fast",
+        "dffunmap",
+        "aigmap",
+        "opt_clean",
+        "setundef -zero",
+        f"write_aiger -zinit {out / 'miter.aig'}",
+    ]
+    path = out / "miter.ys"
+    path.write_text("\n".join(script) + "\n")
+    return path
+
+
+def abc(command, out, case):
+    environment = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
+    try:
+        run = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True, cwd=out,
+                             env=environment, timeout=case.get("timeout", 900) + 300)
+        return run.stdout + run.stderr
+    except subprocess.TimeoutExpired:
+        return "time-out\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    case = read_case(args.case)
+    out = pathlib.Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    mutant = mutate(case, out)
+    ports = read_ports(case, out)
+    miter = write_miter(case, ports, out)
+    script = write_script(case, mutant, miter, out)
+    subprocess.run(["yosys", "-q", "-l", str(out / "miter.log"), str(script)], check=True,
+                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+
+    # Signal correspondence merges what both copies share and leaves the cone of the change.
+    # Where its own short model checking runs out, the reduced miter gets a longer one.
+    text = abc(f"read_aiger {out / 'miter.aig'}; fold; dprove -v", out, case)
+    if "Networks are UNDECIDED" in text and (out / "sm01.aig").exists():
+        text += abc(f"read_aiger {out / 'sm01.aig'}; pdr -v -T {case.get('timeout', 900)}", out, case)
+    (out / "proof.log").write_text(text)
+    if "Networks are equivalent" in text or "Property proved" in text:
+        status = "EQUIVALENT"
+    elif "Networks are not equivalent" in text or "was asserted in frame" in text:
+        status = "DIFFERENT"
+    else:
+        status = "UNDECIDED"
+    print(f"{pathlib.Path(args.case).stem}: {status}")
+
+    # Only a proof passes. A difference exits 1 and an undecided run 2.
+    sys.exit({"EQUIVALENT": 0, "DIFFERENT": 1}.get(status, 2))
+
+
+if __name__ == "__main__":
+    main()
