@@ -1119,73 +1119,49 @@ Clock leaf and scan chain
 -------------------------
 
 In the RTL the pointer registers of ``ring_write`` are on the free-running
-``clk`` with no clock gate. We checked this in the base revision's final
-netlist and DEF (the timing ECO on sign-off run 6) by following each
-pointer register's clock pin back to the ``sample_clk`` port.
+``clk`` with no clock gate. The tree builder names its leaves anew in every
+build, so the ECO stage finds the leaves in the base layout it starts
+from. It takes the leaves that clock ``commit_pointer``, ``done_pointer``
+and ``commit_step``, follows each back to the ``sample_clk`` port, and
+stops if any path passes anything but a buffer or an inverter. Each new
+flop joins the nearest of those leaves that still has fewer than eight
+sinks, the kit's fanout limit.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 32 38
+In the base layout of the run record *Overrun ECO on the routed layout* the pointer
+registers sit on four leaves, ``clknet_leaf_125_sample_clk`` to
+``clknet_leaf_128_sample_clk``, each driving two or three flops. The
+stage put ``lost_blocks[5:0]`` on leaf 128 and ``lost_blocks[7:6]`` on
+leaf 127, which then drive eight and five flops. The only gated leaves of
+``ring_write`` are those of the two bus clock gates, which open only for
+kept data words and header words.
 
-   * - Leaf net
-     - Driver, position (um)
-     - Flops on the leaf
-   * - ``clknet_leaf_86_sample_clk``
-     - ``sg13g2_buf_2`` at (1680.96, 340.20)
-     - ``busy[0]``, ``done_pointer[0]``, ``started``
-   * - ``clknet_leaf_87_sample_clk``
-     - ``sg13g2_buf_1`` at (1719.84, 313.74)
-     - ``commit_pointer[1:0]``
-   * - ``clknet_leaf_88_sample_clk``
-     - ``sg13g2_buf_2`` at (1740.00, 347.76)
-     - ``commit_step``, ``done_pointer[1]``, ``u_start_ack.q``
-   * - ``clknet_leaf_89_sample_clk``
-     - ``sg13g2_buf_2`` at (1765.92, 313.74)
-     - ``busy[1]``, ``commit_pointer[3:2]``
-   * - ``clknet_leaf_90_sample_clk``
-     - ``sg13g2_buf_2`` at (1788.48, 347.76)
-     - ``done_pointer[3:2]``, ``u_start_ack.meta``
-
-Leaves 87 to 90 hang from ``clkbuf_14_8__f_sample_clk``
-(``sg13g2_buf_4`` at 1739.04, 340.20) and leaf 86 from
-``clkbuf_14_7__f_sample_clk``, both below ``clkbuf_13_18_0_sample_clk``.
-The path from the port to each of the five leaves has 16 buffers and
-inverters, from ``clkbuf_0_sample_clk`` down, and no ``sg13g2_slgcp_1``,
-so the leaves are ungated. The only gated
-leaves of ``ring_write`` are those of the two bus clock gates, which open
-only for kept data words and header words.
-
-The new flops join ``clknet_leaf_88_sample_clk`` (``lost_blocks[3:0]``)
-and ``clknet_leaf_89_sample_clk`` (``lost_blocks[7:4]``). Each leaf then
-drives 7 flops, within the tree's clustering limit of 8 sinks in 60 um.
-The leaf delay changes by the added load, so the clock check's skew and
-slew are measured again on the ECO's layout.
-
-The control registers of ``ring_write`` are on chain 2 (``scan_in[2]`` to
-``scan_out[2]``), positions 311 to 352. The bus registers sit west of the
-centre on chains 0 and 1, and chain 2 is the only chain with flops within
-150 um of the pointer group. The new flops join chain 2 between
-``u_ring_write.commit_pointer[3]`` (position 333) and
-``u_ring_write.done_pointer[3]`` (position 334). Chain 2 would then hold
-399 flops against 391, 391 and 392 on the other sample-clock chains, a
-spread of 8. The ECO stage therefore restitches flops at the ends of
-chain 2's region onto the neighbouring sample-clock chains until the four
-chains differ by at most 3 flops, the base revision's limit, which holds
-for the ECO unchanged. Moving five flops gives 394, 393, 393 and 393.
-Only scan nets change and no cell moves, and shift takes less than 1%
-longer. The scan targets of the floorplan check and the scan shift
-simulation through every chain run on the ECO's netlist as on the base
-revision's.
+The control registers of ``ring_write`` are on scan chain 2, and the new
+flops join it after ``u_ring_write.commit_pointer[3]``. Chain 2 would then
+hold 399 flops against 391, 391 and 392 on the other sample-clock chains,
+a spread of 8. The ECO stage therefore moves flops between the four
+sample-clock chains until they differ by at most two, which keeps the base
+revision's limit. Each step takes one flop of a chain that is at least
+two flops longer than another and puts it between the two flops of the
+shorter chain where that adds least scan wire. Six such steps gave 392,
+394, 394 and 393 flops, and each of them shortened the scan wiring. Only
+scan nets change, no cell moves, and shift takes less than 1% longer. The
+floorplan check's scan targets and the scan shift simulation through every
+chain run on the ECO's layout and netlist as on the base revision's.
 
 Cell count
 ----------
 
 The ECO copies the logic of each changed register's cone that the base
-netlist has nowhere else. Cells of a cone whose function does not change
-are reused. We synthesized the patched RTL of commit 0a70253 and compared
-it with the final netlist of sign-off run 6 (commit 1c8294e) in the ECO
-stage's difference step, which found 38 changed register inputs and 133
-cells to add.
+layout has nowhere else. The ECO stage simulates both netlists with random
+words on every register, port and SRAM output, taken alike for a source
+of either netlist, and a gate of the patched netlist whose output matches
+an existing net is not copied. The existing net nearest to the new gate
+that carries the function is wired instead. The equivalence runs on the
+result check that nothing was matched wrongly.
+
+Against the same base layout, the
+patched RTL of commit 0a70253 changes 38 register inputs and needs 132
+new cells, eight of them the counter's flops.
 
 .. list-table::
    :header-rows: 1
@@ -1205,7 +1181,7 @@ cells to add.
      - 6
    * - ``valid_pairs``: new select
      - 34
-   * - Total
+   * - Total against the layout of sign-off run 6, by part
      - 133
 
 Synthesis builds every spare-byte bit as an AND-OR pair, because it uses
@@ -1216,13 +1192,15 @@ a separate load after the base revision's bus mux gave 133 cells, against
 decision instead of ``ring_room`` gave 145, and loading zero into
 ``valid_pairs`` at a drop gave 151, so neither was kept.
 
-That leaves 17 cells of the 150 for hold and repair buffers. Eight
-repeaters on the count's 900 um nets and a hold buffer on every bus input
-of the spare byte would take 24, so the ECO stage must show that most of
-those bus inputs meet hold without a buffer. The new cells go into the
-space beside ``ring_write`` and ``capture_ctrl``, which is kept at about
-50% density with plain fill, so we expect few moved cells. The ECO stage
-reports the added and moved counts.
+Each new gate starts at the mean of the registers it feeds and keeps to
+their band: the gates of ``capture_ctrl``'s registers stay in the band
+below the SRAM rows and those of the bus registers in the channel. Repair
+then buffers and sizes only what misses Liberty's slew, capacitance and
+fanout limits or setup, and adds hold buffers only where hold misses. The
+base layout meets each with more in hand, so repair touches the ECO's
+nets alone. It added two buffers and resized seven cells. The 65 gates
+whose loads the change removed are swept. The ECO stage's run record
+gives the sign-off figures.
 
 Tests
 -----
