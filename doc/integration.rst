@@ -4,17 +4,17 @@ Titlis-LAC integration notes
 
 Titlis-LAC is delivered as one hard block, ``titlis_lac``, placed between
 the probe front end to its south and the USB 3 PHY wrapper to its north,
-with the chip's controller to its east. The figures below come from the
-trial floorplan and may still change until RTL freeze. The outline and pin
-map are frozen then and hold for both revisions.
+with the chip's controller to its east. The outline and pin map were
+frozen at RTL freeze and hold for both revisions, the base revision
+``titlis_lac`` and the ECO revision ``titlis_lac_eco``.
 
 Outline and pins
 ================
 
-The core is derived in the specification under Floorplan. In the trial
-floorplan it is 2,940.00 x 820.26 um. The core sits 10.08 um (21 sites)
+The core is derived in the specification under Floorplan and was frozen at
+RTL freeze at 2,988.96 x 854.28 um. The core sits 10.08 um (21 sites)
 inside the east and west edges and 11.34 um (3 rows) inside the north and
-south edges, so the block is 2,960.16 x 842.94 um.
+south edges, so the block is 3,009.12 x 876.96 um in both revisions.
 
 .. list-table::
    :header-rows: 1
