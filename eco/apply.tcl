@@ -78,14 +78,18 @@ foreach name $new_nets {
     dict set touched $name [odb::dbNet_create $block $name]
 }
 set added [dict create]
+set added_in_database [dict create]
 set registers {}
 foreach item $new_cells {
     lassign $item name master_name role
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "ECO: no cell $master_name" }
     if {[find_inst $name] ne "NULL"} { error "ECO: instance $name already exists" }
-    set inst [odb::dbInst_create $block $master $name]
+    # A register keeps its netlist name, brackets escaped as the database writes them for the
+    # base revision's registers, so that parasitics and timing find its pins by the same name.
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     dict set added $name $inst
+    dict set added_in_database [$inst getName] 1
     if {$role eq "register"} { lappend registers $name }
 }
 
@@ -228,9 +232,72 @@ foreach item $new_cells {
     if {![llength $points]} { set points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] $middle]] }
     dict set position $name [in_band [mean $points] [dict get $home $name]]
 }
+# CLOCK LEAVES
+# New flops join the leaves of the free-running sample clock that clock the named registers,
+# nearest first, up to eight sinks a leaf. Each flop stands beside its leaf's driver, as the
+# registers on that leaf do, so that the leaf keeps its short wires and sharp edges.
+# The leaves are traced back to the clock port through buffers and inverters alone, so that no
+# clock gate can stop the new flops.
+proc ungated {net port} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] || [llength $inputs] != 1} { return 0 }
+        set net [lindex $inputs 0]
+    }
+    return 0
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    set match 0
+    foreach pattern $::env(ECO_CLOCK_REGISTERS) {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { set match 1 }
+    }
+    if {!$match} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![ungated $net $::env(ECO_CLOCK_PORT)]} {
+        error "ECO: [$inst getName] is clocked through a gate, so its leaf [$net getName] cannot take the new flops"
+    }
+    dict set leaves [$net getName] $net
+}
+if {![dict size $leaves]} { error "ECO: no register matches $::env(ECO_CLOCK_REGISTERS)" }
+set leaves [dict values $leaves]
+puts "ECO: clock leaves for the new flops: [lmap net $leaves { $net getName }]"
+set leaf_load [dict create]
+foreach net $leaves { dict set leaf_load [$net getName] [load_count $net] }
+set leaf_of [dict create]
+foreach name [lsort $registers] {
+    set best ""
+    set best_cost 1e30
+    foreach net $leaves {
+        if {[dict get $leaf_load [$net getName]] >= 8} continue
+        set cost [distance [driver_place $net] [dict get $position $name]]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "ECO: the clock leaves have no room for $name" }
+    dict set leaf_of $name $best
+    dict incr leaf_load [$best getName]
+    dict set position $name [in_band [driver_place $best] [dict get $home $name]]
+}
+
 for {set round 0} {$round < 40} {incr round} {
     foreach item $new_cells {
         set name [lindex $item 0]
+        if {[dict exists $leaf_of $name]} continue
         set points {}
         foreach pinitem [dict get $cell_pins $name] {
             lassign $pinitem pin kind nets
@@ -238,13 +305,18 @@ for {set round 0} {$round < 40} {incr round} {
             set net [lindex $nets 0]
             if {[dict exists $drivers $net] && [dict get $drivers $net] ne $name} {
                 lappend points [dict get $position [dict get $drivers $net]]
+                continue
             }
-            if {[dict exists $anchors $net]} { lappend points {*}[dict get $anchors $net] }
+            # The cell's own output: its loads weigh four times its drivers, so that gates sit
+            # by what they drive and the long wires of a cone start at its stronger end.
+            set loads {}
+            if {[dict exists $anchors $net]} { lappend loads {*}[dict get $anchors $net] }
             if {[dict exists $readers $net]} {
                 foreach reader [dict get $readers $net] {
-                    if {$reader ne $name} { lappend points [dict get $position $reader] }
+                    if {$reader ne $name} { lappend loads [dict get $position $reader] }
                 }
             }
+            foreach point $loads { lappend points $point $point $point $point }
         }
         if {![llength $points]} { set points [dict get $far $name] }
         if {[llength $points]} { dict set position $name [in_band [mean $points] [dict get $home $name]] }
@@ -327,50 +399,11 @@ foreach item $sinks {
 }
 
 # NEW REGISTERS
-# New flops join the leaves of the free-running sample clock that clock the named registers,
-# nearest first, up to eight sinks a leaf. Each takes the scan enable of its nearest existing scan flop, and
-# the new flops are stitched into the chain after the named register.
-# The leaves are those that clock the named registers, each traced back to the clock port
-# through buffers and inverters alone, so that no clock gate can stop the new flops.
-proc ungated {net port} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} { return 1 }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return 0 }
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-        }
-        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] || [llength $inputs] != 1} { return 0 }
-        set net [lindex $inputs 0]
-    }
-    return 0
-}
-
-set leaves [dict create]
-foreach inst [$block getInsts] {
-    set match 0
-    foreach pattern $::env(ECO_CLOCK_REGISTERS) {
-        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { set match 1 }
-    }
-    if {!$match} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {![ungated $net $::env(ECO_CLOCK_PORT)]} {
-        error "ECO: [$inst getName] is clocked through a gate, so its leaf [$net getName] cannot take the new flops"
-    }
-    dict set leaves [$net getName] $net
-}
-if {![dict size $leaves]} { error "ECO: no register matches $::env(ECO_CLOCK_REGISTERS)" }
-set leaves [dict values $leaves]
-puts "ECO: clock leaves for the new flops: [lmap net $leaves { $net getName }]"
+# Each new flop joins the clock leaf chosen for it above, takes the scan enable of its nearest
+# existing scan flop, and is stitched into the chain after the named register.
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![dict exists $added [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![dict exists $added_in_database [$inst getName]]} {
         lappend scan_flops $inst
     }
 }
@@ -378,17 +411,7 @@ set registers [lsort $registers]
 foreach name $registers {
     set inst [dict get $added $name]
     set place [dict get $position $name]
-    set best ""
-    set best_cost 1e30
-    foreach net $leaves {
-        if {[load_count $net] >= 8} continue
-        set cost [distance [driver_place $net] $place]
-        if {$cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    if {$best eq ""} { error "ECO: the named clock leaves have no room for $name" }
+    set best [dict get $leaf_of $name]
     [$inst findITerm CLK] connect $best
     puts $rewired "$name/CLK [$best getName]"
 
@@ -550,7 +573,7 @@ while {1} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} continue
-        if {[dict exists $added [$inst getName]]} continue
+        if {[dict exists $added_in_database [$inst getName]]} continue
         set outputs 0
         set used 0
         foreach iterm [$inst getITerms] {
@@ -595,7 +618,7 @@ dict for {name inst} $added {
 }
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $added [$inst getName]]} continue
+    if {[dict exists $added_in_database [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -129,7 +129,7 @@ signoff-eco: $(ECO_FINAL_GDS)
 	$(PIN) signoff run signoff/$(ECO_TOP).toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks REVISION_DEF=$(ECO_FINAL_DEF) REVISION_GDS=$(ECO_FINAL_GDS) \
 		REVISION_SIGNOFF=$(ECO_SIGNOFF_DIR) REVISION_OUT=$(ECO_OWN_DIR) || failed=1; \
-	python3 scripts/check_floorplan.py $(ECO_FINAL_DEF) --config flow/config.mk \
+	python3 scripts/check_floorplan.py $(ECO_FINAL_DEF) --routed --config flow/config.mk \
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF) || failed=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
 		OWNSIM_DIR=$(ECO_OWN_DIR) || failed=1; \

@@ -55,16 +55,16 @@ report_state before
 
 # REPAIR
 # The copied logic hangs new loads on existing nets and runs new nets along the channel.
-# Repair buffers and sizes what misses its slew, capacitance, fanout, setup or hold. The base
-# layout meets them with more than the margins here (setup 0.05 ns, hold 0.02 ns), so only the
-# ECO's paths change.
+# Repair buffers and sizes what misses its slew, capacitance, fanout, setup or hold. Setup
+# keeps 0.2 ns in hand, because sign-off read one copied path 0.13 ns worse than this timing.
+# The base layout meets all of these with more in hand, so only the ECO's paths change.
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_cell_moves -skip_placing_again
 
 # Hold is repaired only where it misses. Ends that meet it narrowly are base paths, which
 # sign-off has passed, and padding them would only add cells.

@@ -11,6 +11,7 @@ SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # TARGETS
 UTILIZATION_MAX = 52.0
 GROWTH_ALLOWANCE = 1.25      # the placed design may grow by this much before routing
+ROUTED_TOLERANCE = 2.0       # points either way once the trees and repairs are in
 ASPECT = 3.5
 ASPECT_TOLERANCE = 0.05
 MIN_CORE_WIDTH = 2940.0
@@ -152,7 +153,7 @@ def covered(region, boxes):
 
 
 # CHECKS
-def check_outline(layout, sizes):
+def check_outline(layout, sizes, routed):
     rows = layout["rows"]
     if not rows:
         report(False, "the layout has placement rows")
@@ -178,9 +179,14 @@ def check_outline(layout, sizes):
         else:
             cell_area += w * h
     utilization = 100 * (cell_area + macro_area) / (width * height)
-    least = UTILIZATION_MAX / GROWTH_ALLOWANCE
-    report(least <= utilization <= UTILIZATION_MAX,
-           f"placed utilization {utilization:.1f}% lies between {least:.1f}% and {UTILIZATION_MAX:.0f}%")
+    if routed:
+        report(abs(utilization - UTILIZATION_MAX) <= ROUTED_TOLERANCE,
+               f"routed utilization {utilization:.1f}% lies within {ROUTED_TOLERANCE:.0f} points of "
+               f"{UTILIZATION_MAX:.0f}%")
+    else:
+        least = UTILIZATION_MAX / GROWTH_ALLOWANCE
+        report(least <= utilization <= UTILIZATION_MAX,
+               f"placed utilization {utilization:.1f}% lies between {least:.1f}% and {UTILIZATION_MAX:.0f}%")
     return core
 
 
@@ -390,13 +396,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed", action="store_true", help="a routed layout, such as the ECO revision's")
     args = parser.parse_args()
 
     sizes, directions = read_lef(args.lef)
     layout = read_def(args.def_file)
     settings = read_settings(args.config)
 
-    check_outline(layout, sizes)
+    check_outline(layout, sizes, args.routed)
     srams = check_srams(layout, sizes)
     check_keepouts(layout, sizes, srams)
     check_pins(layout)
