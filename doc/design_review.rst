@@ -224,8 +224,11 @@ and nine places where two engineers would build differently (rows A1 to
 A9). Each row is settled in the specification or the interface, and the
 patch at commit 0a70253 implements the result. It also recomputed two
 figures of the base plan, the middle channel (112.51 um) and the link
-rate (3,733 Mb/s), which are corrected where they stand. No ECO test has
-run yet, so every test named below is planned.
+rate (3,733 Mb/s), which are corrected where they stand. The ECO
+revision's bench (``eco/bench.patch``) runs ``test=overrun`` and
+``test=drops`` for these rows. Two cases stay open: a STOP in the exact
+opening cycle of a dropped block or of the block after a gap (A3), and
+the two mutants named in E3 and E4, which were not run.
 
 .. list-table::
    :header-rows: 1
@@ -244,84 +247,89 @@ run yet, so every test named below is planned.
        the neighbouring chains until the spread is at most 3. No
        exception.
      - The floorplan and scan check and the scan shift simulation on the
-       ECO netlist (planned)
+       ECO's layout and netlist in ``make signoff``
    * - E2
      - The 60 ns bound for OVERRUN at a sample reset was not derived, and
        the 20 ns test point could not fail.
      - medium
      - The edges of the update are fixed and the bounds derived: clear
        below ``t0`` + 20 ns, set from ``t0`` + 60 ns.
-     - Sample resets at 19 ns and 60 ns after ``t0``, each at eight link
-       clock phases (planned)
+     - ``test=drops``: sample resets at 19 ns and 60 ns after ``t0``, each
+       at eight link clock phases
    * - E3
      - The count was said to be stable for a block's time before the bus
        takes it, which is false after ``capture_start``.
      - low
      - Sentence removed. The count-to-bus path stays single-cycle with no
        exception.
-     - ARM after a capture ended by STOP in a dropped block, spare byte 0
-       in the first block, and a mutant without the ``capture_start``
-       clear (planned)
+     - ``test=overrun``: ARM after a capture ended by STOP in a dropped
+       block, spare byte 0 in the first block. The mutant without the
+       ``capture_start`` clear was not run (open)
    * - E4
      - "First drop no earlier than block ``9 - K``" passes a ``ring_room``
        that lags by one slot.
      - low
      - The test asserts the first drop exactly at block ``9 - K`` and the
        kept blocks in order after the host resumes.
-     - The window test and a ``ring_room`` off-by-one mutant (planned)
+     - ``test=overrun``: windows 0 to 4 with the host silent, first gap
+       exactly after block ``9 - K``. The off-by-one mutant was not run
+       (open)
    * - A1
      - The bus gates were said to close while a block is dropped, which
        would block the last written block's header words 2 and 3.
      - low
      - The gates open for kept data words and header words. Words 2 and 3
        take their slot from the block record and wait only for kept data.
-     - A kept block followed by a dropped one, with and without STOP
-       (planned)
+     - ``test=overrun``: every written block located by its time stamp
+       and checked whole, with and without a STOP in the dropped block
    * - A2
      - Whether the bus takes header word 0 at the opening edge, and whose
        ``header_address`` it reads.
      - low
      - At the opening edge, old count. ``header_address`` is shared and
        qualifies only the bus that takes the header word.
-     - Spare byte checked on every written block (planned)
+     - ``test=overrun`` and ``test=drops``: spare byte checked on every
+       written block
    * - A3
      - Which ``block_keep`` and cycle select ``valid_pairs`` for a STOP in
        an opening cycle.
      - low
      - The ``block_keep`` register in the ``stop_pad`` cycle, which always
        belongs to the counted block.
-     - STOP in the opening cycle of a dropped block and of the block after
-       a gap (planned)
+     - Open: no run aims a STOP at either opening cycle
    * - A4
      - What ENDING waits for when the padded block is dropped.
      - low
      - ``ring_settled``, every kept block complete and committed. The
        dropped block's padding is not waited for.
-     - STOP while a dropped block is open (planned)
+     - ``test=overrun``: STOP while a dropped block is open
    * - A5
      - ``stop_pad`` was argued unchanged only for one form of its logic.
      - low
      - ``stop_pad`` is set only after ``stop_now`` in RUNNING and has no
        overrun or LENGTH term.
-     - Equivalence of the ECO netlist with the patched RTL (planned)
+     - Equivalence of the ECO netlist with the patched RTL, sign-off's
+       ``equiv`` and the equivalence job in ``make signoff``
    * - A6
      - The trailing-loss formula missed the kept blocks ``K``.
      - low
      - LENGTH + ``K`` less status word 1, less the spare bytes.
-     - LENGTH reached with blocks dropped (planned)
+     - ``test=overrun``: LENGTH's last 2 to 6 blocks dropped
    * - A7
      - Whether a drop in the cycle in which the link reset is seen counts.
      - low
      - It counts. OVERRUN is set by a drop up to and including the first
        cycle of ``pipe_reset_seen``.
-     - ``pipe_rst_n`` while blocks are dropped (planned)
+     - ``test=drops``: ``pipe_rst_n`` falling 4 to 0 cycles before the
+       first drop and 8 cycles after it
    * - A8
      - A leaf gated open only during a capture would miss
        ``capture_start``.
      - low
-     - The rule asks for an ungated leaf. Leaves 88 and 89 are ungated.
-     - Leaf check in the base netlist, clock check on the ECO layout
-       (planned)
+     - The rule asks for an ungated leaf. The ECO stage takes only leaves
+       that it traces to the port through buffers and inverters.
+     - The ECO stage's leaf trace, and sign-off's ``clocks`` and the clock
+       check on the ECO layout
    * - A9
      - Whether ``capture_start`` already reaches ``ring_write``.
      - low
