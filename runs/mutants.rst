@@ -83,7 +83,11 @@ The numbers below are that run's.
        which the LGOOD that it is owed makes ``command_pending`` high, and the transmitter
        then takes no header. So the two never meet while ``pipe_link_up`` stays high. A
        one-cycle drop of ``pipe_link_up`` in the delivery cycle clears ``command_pending``
-       and could let them meet. No test does that yet.
+       and could let them meet. A trial in ``test=link`` dropped ``pipe_link_up`` for one
+       cycle at offsets 0 to 15 after each of 97 ACKs (12 channels, ratio 3, seeds 1 to 21),
+       with the mutant built in, and passed: at ratio 3 no block header waits when an ACK
+       arrives. The trial was not kept. Ratio 1 or 2, with the ACK delivered near the end of
+       a data packet, is the next case to try.
      - open
    * - 4
      - ``bulk_in``: the state after an NRDY or ERDY goes through the data state
