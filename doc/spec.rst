@@ -776,6 +776,10 @@ six trigger stages synthesis gives 400,131 um2 of cells and scan adds
 2,988.96 x 854.28 um, wide enough for the SRAM rows with the 120 um centre
 gaps below. The routed layout holds 544,090 um2 of cells, 51.5% with the
 SRAMs (sign-off run 6 of *Clock trees, routing and the first sign-off*).
+The outline was frozen at RTL freeze. The floorplan keeps it and stops if
+a netlist sizes the core more than 1% away from it. With the flow's data
+slew limit the signed-off layout holds 567,553 um2 of cells, 52.4% with
+the SRAMs (run record *Closure from a clean checkout*).
 
 Regions
 -------
@@ -1075,8 +1079,8 @@ bus takes it. At the opening edge the bus must take the old count while
 the counter clears. The wire of about 900 um should cover that hold check
 against the later clock of the gated bus registers, and the ECO stage
 adds hold buffers where it does not. No term is added to the write
-enables, so the worst setup path of the base revision (capture state to
-``write_enable[3]``, +0.413 ns after the timing ECO) keeps its logic.
+enables, so the path from the capture state to ``write_enable[3]``, once
+the base revision's worst, keeps its logic.
 
 Status update after the first drop
 ----------------------------------
@@ -1192,15 +1196,18 @@ a separate load after the base revision's bus mux gave 133 cells, against
 decision instead of ``ring_room`` gave 145, and loading zero into
 ``valid_pairs`` at a drop gave 151, so neither was kept.
 
-Each new gate starts at the mean of the registers it feeds and keeps to
-their band: the gates of ``capture_ctrl``'s registers stay in the band
-below the SRAM rows and those of the bus registers in the channel. Repair
-then buffers and sizes only what misses Liberty's slew, capacitance and
-fanout limits or setup, and adds hold buffers only where hold misses. The
-base layout meets each with more in hand, so repair touches the ECO's
-nets alone. It added two buffers and resized seven cells. The 65 gates
-whose loads the change removed are swept. The ECO stage's run record
-gives the sign-off figures.
+The new flops stand beside their leaf's driver, among the pointer
+registers. Each new gate starts nearest what it drives and keeps to the
+band of the registers its logic ends at: the gates of ``capture_ctrl``'s
+registers stay in the band below the SRAM rows and those of the bus
+registers in the channel, so the counter's outputs run along the channel
+from the pointer group to the bus registers. Repair then buffers and
+sizes only what misses Liberty's slew, capacitance and fanout limits or
+0.2 ns of setup, and adds hold buffers only where hold misses. The base
+layout meets each with more in hand, so repair touches the ECO's nets
+alone. It added one buffer and resized ten cells, and the 64 gates whose
+loads the change removed are swept, which sign-off counts as 133 cells
+added and 2 moved. The ECO stage's run record gives the sign-off figures.
 
 Tests
 -----

@@ -7,10 +7,9 @@ base layout lacks (``scripts/eco_diff.py``), copies them in and routes what chan
 (``eco/apply.tcl``), and repairs the copied logic (``eco/timing.tcl``) before the flow's final
 stage streams the GDS. Macros, clock tree, grid, outline and pins stay as they are.
 
-The figures below come from the layout built at commit 632d6fe on the base layout of that
-commit, and from ``signoff run signoff/titlis_lac_eco.toml --only
-frozen,equiv,structure,crossings,placement,routing,antenna,slack,electrical,clocks,goals`` on it,
-with the base revision's bench in place of the patched one, which was not yet written.
+The trials below were judged in the working checkout with ``signoff run
+signoff/titlis_lac_eco.toml --only ...`` on each layout. The final figures come from the
+fresh clone of commit eb1745d that the run record *Closure from a clean checkout* describes.
 
 Difference
 ----------
@@ -52,12 +51,23 @@ meets with more in hand than the repair's margins, so it touches the ECO's nets 
 layout tool pads ends that meet hold narrowly, which added 19 buffers on base paths into the
 SRAMs in the second trial; hold is now repaired only where an end misses, and none did.
 
+The first full sign-off of that layout then failed its parasitics: the new flops were
+created with bare brackets in their names, where the database escapes them, so the SPEF did
+not name their pins. With that mended, sign-off found two more faults. The new flops stood
+beside the bus registers, 700 um from the pointer leaves they joined, and the leaf's slew
+reached 156 ps against 150 ps at the typical corner. And a copied AND-OR pair sat halfway
+between the counter and the bus register on unit drivers, so a spare-byte input missed setup
+by 0.050 ns, where the repair's own timing had read +0.084 ns. The flops now stand beside their
+leaf's driver, a gate's loads weigh four times its drivers in its first place, and repair keeps
+0.2 ns of setup in hand.
+
 ===========================================  ============  ============  ===============
 Trial                                        Setup before  Setup after   Cells by repair
 ===========================================  ============  ============  ===============
 gates in the channel only                    -16.485       0.058         105 buffers
 gates in their registers' band               -2.415        0.066         30 buffers
 hold only where missed, every net weighed    -3.003        0.069         2 buffers, 7 sized
+flops by their leaf, gates by their loads    -0.898        0.218         1 buffer, 10 sized
 ===========================================  ============  ============  ===============
 
 Setup is the repair's own timing at the slow corner, with the kit's extraction scaled as
@@ -66,30 +76,32 @@ sign-off scales it.
 Sign-off
 --------
 
+The fresh clone's ``make signoff``:
+
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 85 s
-           note: clock_tree: frozen.except allows 8 changes
-   PASS  electrical   19 of 19 items passed, 223 s
-   PASS  slack        39 of 39 items passed, 224 s
-   PASS  routing      6 of 6 items passed, 269 s
-   PASS  equiv        6 of 6 items passed, 274 s
-   PASS  clocks       16 of 16 items passed, 374 s
-   figures: cells_added=134 cells_moved=1 cells_removed=65 cells_resized=7 nets_rerouted=375
+   PASS  frozen       6 of 6 items passed, 112 s
+   PASS  slack        39 of 39 items passed, 200 s
+   PASS  clocks       16 of 16 items passed, 373 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS titlis_lac_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: cells_added=133 cells_moved=2 cells_removed=64 cells_resized=10 nets_rerouted=397
 
-=======================  =====================  =====================
+=======================  =====================  ==============================
 Figure                   Base revision          ECO revision
-=======================  =====================  =====================
-Setup, func, slow (ns)   0.461                  0.188
-Hold, fast (ns)          0.028                  0.031
-Cells added / moved      -                      134 / 1 (at most 150 / 300)
-=======================  =====================  =====================
+=======================  =====================  ==============================
+Setup, func, slow (ns)   0.461                  0.265
+Hold, fast (ns)          0.028                  0.036
+Cells added / moved      -                      133 / 2 (at most 150 / 300)
+=======================  =====================  ==============================
 
-The worst setup path of the ECO revision runs from ``capture_ctrl.state[0]`` to the enable of a
-bus clock gate. The equivalence job of CI's kind on the ECO's final netlist against the patched
-RTL gave ``EQUIVALENT (exit 0)``. The scan shift simulation passed through all eight chains
-(4,957 flops), and the hand-off views of both revisions have the same outline and 212 pins on
-the same layers and places.
-
-Not run here: the patched bench, its coverage and mutants, power and IR drop, DRC and LVS of the
-ECO's GDS. The full sign-off of both revisions is in the run table.
+The 133 added cells are the 132 copied gates and flops and one buffer of the repair. The new
+flops are on ``clknet_leaf_128_sample_clk`` (``lost_blocks[5:0]``) and
+``clknet_leaf_127_sample_clk`` (``lost_blocks[7:6]``). The ECO revision's worst setup path runs
+from a reset synchronizer through the copied select of ``capture_ctrl.valid_pairs``. The
+equivalence job of CI's kind on the ECO's final netlist against the patched RTL gave
+``EQUIVALENT (exit 0)``. The floorplan and scan check passed on the routed layout with the
+sample-clock chains at 392, 394, 394 and 393 flops, the scan shift simulation passed through
+all eight chains (4,957 flops), the four-state reset run passed on the RTL, the synthesized and
+the final netlist, and the hand-off views of both revisions have the same outline and 212
+pins on the same layers and places. The kit's extra DRC rules were not run on this GDS.
