@@ -8,7 +8,9 @@ sign-off's extracted parasitics after routing. Sign-off runs 1 to 3 kept only th
 slack of all clocks, which their record gives. Overflow is that of a
 global route on Metal2 to Metal5, a trial one before routing. DRC counts the
 router's markers. Area counts standard cells without fill, and the
-eight SRAMs (770,133 um2) apart.
+eight SRAMs (770,133 um2) apart. The ECO rows route only the changed nets, whose global
+route overflow is not read. In the fresh runs WNS per clock comes from
+``scripts/clock_slack.tcl`` on sign-off's parasitics and counts recovery checks too.
 
 =========================  ==================  ===================  =================  ========  =========  ========  =======  ===============  ===================
 Run                        Stage reached       WNS sample_clk (ns)  WNS pipe_clk (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cell area (um2)  Record
@@ -24,4 +26,7 @@ sign-off run 5             GDS, sign-off       0.330                0.608       
 sign-off run 6             GDS, sign-off       -0.052               0.505              -0.052    0.054      0         0        544,090          route_signoff.rst
 timing ECO on run 6        GDS, sign-off       0.413                0.505              0.000     0.054      0         0        544,091          eco_timing.rst
 data slew limit 0.75 ns    GDS, part sign-off  0.982                0.588              0.000     0.048      0         0        569,025          drivers_on_long_nets.rst
+scan_en timed, fresh run   GDS, sign-off       0.747                0.461              0.000     0.028      0         0        567,553          closure.rst
+ECO, flops far from leaf   GDS, part sign-off  -0.050               not read           -0.081    not read   not read  0        not read         eco_layout.rst
+ECO, fresh clone           GDS, sign-off       0.265                0.461              0.000     0.036      not read  0        568,588          eco_layout.rst
 =========================  ==================  ===================  =================  ========  =========  ========  =======  ===============  ===================
