@@ -195,8 +195,9 @@ Building the views
 ------------------
 
 ``make views`` builds the base revision's views from its final layout into
-``build/views/titlis_lac/``. The ECO revision's stage calls the same target
-on its own final layout, once the base revision's views exist:
+``build/views/titlis_lac/``, and ``make views-all`` builds those of both
+revisions, the ECO revision's into ``build/views/titlis_lac_eco/``, with
+the same target on its own final layout:
 
 .. code-block:: text
 
@@ -327,8 +328,7 @@ Checks
   corner's SPEF. Any error or warning fails it.
 - ``scripts/compare_views.py`` holds the revision's LEF and DEF to the base
   revision's LEF: the outline, and the name, direction, use, layers and
-  shapes of every pin. Any difference fails it. Until the ECO revision
-  exists it runs base against base.
+  shapes of every pin. Any difference fails it.
 
 ``make views-cases`` shows both checks failing, with status 1, on the
 inputs in ``tests/cases/``. One is a LEF with ``trig_out`` moved up by one
@@ -442,10 +442,21 @@ same layout, in ns:
   hold paths. The constraints now leave it free in shift mode
   (commit c4beef2), so hold in ``shift`` reads as in ``func``.
 
-Not yet done:
+Both revisions from the release
+-------------------------------
 
-- The ECO revision's views, whose layout does not exist yet.
-- Reading the views into a chip, which does not exist either. The Liberty
-  models were not compared with flat timing of the block at a top.
-- The flow's settings changed after this layout was built, so the views
-  will be built again from the next final layout.
+The fresh clone of commit eb1745d built the views of both revisions from
+the release layouts in its first ``make signoff``, and its second found
+them up to date (run record *Closure from a clean checkout*). Every SDC
+read back cleanly at each corner, and the comparison gave::
+
+   PASS  build/views/titlis_lac_eco/titlis_lac_eco.lef: same outline and 212 pins on the same layers and places
+   PASS  build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.def: same outline and 212 pins on the same layers and places
+
+The table above was made from the earlier layout and was not repeated on
+the release layouts.
+
+Not done:
+
+- Reading the views into a chip, which does not exist. The Liberty models
+  were not compared with flat timing of the block at a top.
