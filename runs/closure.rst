@@ -111,3 +111,18 @@ Power on the workload   28.25 mW                    28.35 mW
 ``scripts/clock_slack.tcl`` on the same parasitics reads +0.747 ns into ``sample_clk`` and
 +0.461 ns into ``pipe_clk`` for the base revision, and +0.265 ns and +0.461 ns for the ECO
 revision, setup and recovery together.
+
+Release bars
+------------
+
+In the same clone, with the new record in place, ``signoff run --release`` ran on each
+configuration in turn:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS titlis_lac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS titlis_lac_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+A release of over 10,000 cells leaves the kit's extra DRC rules out, as above.

@@ -7,70 +7,87 @@ with a sequential trigger of six stages, packs the kept samples into 1,024-byte 
 packets over a 32-bit PIPE at 125 MHz. Configuration arrives on a Bulk-OUT endpoint, and
 endpoint 0 passes to the chip's controller over a 32-bit valid/ready port.
 
+The block ships in two revisions in one outline and pin map. The base revision `titlis_lac`
+ends a capture at an overrun with a sticky flag. The ECO revision `titlis_lac_eco` drops the
+blocks that do not fit, resumes at the next block boundary and puts a saturating count of
+lost blocks in each header's spare byte. It is built from the base revision's final layout
+by a functional ECO.
+
 ![Routed layout](runs/layout.png)
+
+## Release 1.0
+
+Release 1.0 is commit eb1745d. A fresh clone of it with an empty build folder ran
+`make signoff`, which builds both revisions to GDS, runs the sign-off command on each, the
+project's own checks and the hand-off views; every part passed, and both revisions gave
+SIGNOFF PASS. The run record `runs/signoff.csv` was written by that run (`--record`), and
+`signoff run --release` passed on both configurations afterwards. The figures below are that
+run's; the run table is in `runs/README.rst`.
 
 ## Targets and results
 
-The figures come from the full sign-off run of the layout after the timing ECO, recorded in
-`runs/eco_timing.rst` and `runs/signoff.csv`, built from commit 1c8294e, recorded at 6795f17 (RTL frozen at
-0e4fb1b). Timing is extracted, with 5% OCV and the specification's uncertainties, in both
-modes.
+Timing is extracted, with 5% OCV and the specification's uncertainties, in both modes.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Sample clock | 137.5 MHz (7.272 ns), setup uncertainty 0.22 ns, slow corner | setup slack +0.413 ns (func, slow); +1.043 ns worst in shift |
-| Link clock | 125 MHz (8.0 ns), setup uncertainty 0.24 ns, slow corner | setup slack +0.505 ns (func, slow) |
-| Hold | 50 ps uncertainty, every corner | +0.054 ns worst (func, fast); +0.061 ns in shift |
-| Modes | `func` and `shift` | both timed at slow, typical and fast |
-| Port budgets | 2.9 ns samples, 3.6 ns PIPE and trigger out, 4.0 ns controller port | met (sign-off `sdc`, `slack`) |
-| Utilization | 52% on the routed layout | 51.5% (544,091 um2 of cells with the 770,133 um2 of SRAMs) |
-| Outline | about 3.5:1 | core 2,988.96 x 854.28 um (3.50:1) |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met; nothing on TopMetal2 |
-| Static IR drop | 3% per rail | 0.149% (1.8 mV), fed at the crossings with the chip's TopMetal2 straps |
-| Sustained stream | 3,300 Mb/s (12 channels at 275 MS/s) | 3,300 Mb/s (`test=workload`) |
-| Overrun at the workload | 0 blocks | 0 |
-| Trigger latency | at most 6 sample cycles | 4 in every run |
-| Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,110 cells at six stages |
-| Scan | full scan, eight chains | 4,949 flops in eight chains, shift simulated through each |
-| Power | (no limit) | 28.1 mW on the workload (typical corner) |
+| Target | Specification | Base revision | ECO revision |
+|---|---|---|---|
+| Setup, slow corner | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.461 ns (func); +0.979 ns (shift) | +0.265 ns (func); +0.367 ns (shift) |
+| Hold, every corner | 50 ps uncertainty | +0.028 ns (fast) | +0.036 ns (fast) |
+| Modes | `func` and `shift` (25 MHz) | both timed at slow, typical and fast | same |
+| Port budgets | 2.9 ns samples, 3.6 ns PIPE and trigger out, 4.0 ns controller; scan ports and `scan_en` a fifth of the shift period | met (`sdc`, `slack`) | met |
+| `scan_en` in shift | timed against both shift clocks | setup +22.65 ns, hold +0.142 ns (fast) | setup +22.66 ns, hold +0.139 ns (fast) |
+| Utilization | 52% routed | 52.4% (567,553 um2 of cells) | 52.4% (568,588 um2) |
+| Outline | about 3.5:1, frozen at RTL freeze; die at most 2,640,000 um2 | die 3,009.12 x 876.96 um (2,638,878 um2), core 2,988.96 x 854.28 um | the same, and the same 212 pins |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; nothing on TopMetal2 | met |
+| Static IR drop | 3% per rail | 0.050% | 0.051% |
+| Clock skew and slew | (own check) 0.3 ns skew, 0.2 ns SRAM clock slew | met at every corner and mode | met |
+| Sustained stream | 3,300 Mb/s, no overrun | 3,300 Mb/s, 0 blocks lost | 3,300 Mb/s, 0 blocks lost |
+| Trigger latency | at most 6 sample cycles | 4 | 4 |
+| ECO size | at most 150 cells added, 300 moved | - | 133 added, 2 moved (64 removed, 10 resized) |
+| Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,089 cells at six stages | 21,182 cells |
+| Scan | full scan | 4,949 flops in eight chains | 4,957 flops, chains within two flops |
+| Power | (no limit) | 28.2 mW on the workload | 28.3 mW |
 
 ## Status
 
-The design is signed off: the full run of `signoff run signoff/titlis_lac.toml` on the
-layout after the timing ECO gives SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels,
-faults and record not applicable). No item is pending. The project's own checks
-(routed utilization, clock skew and slew at every corner and mode, nothing on TopMetal2,
-scan shift through every chain, four-state reset simulation) pass on the same layout.
+Closed: both revisions sign off from a clean checkout; the kit's extra DRC rules pass on the
+base revision's GDS; the ECO is within its cell targets and equivalent to the patched RTL;
+the hand-off views of both revisions are built by `make views-all`.
 
 Open points, each with its reason:
 
-- The design comes out at 21,110 cells, about two thirds of the 31,000-cell estimate, with
+- The design comes out at 21,089 cells, about two thirds of the 31,000-cell estimate, with
   the trigger at its largest stage count. Nothing was added to reach the estimate.
-- The kit's extra DRC rules are not run (the sign-off leaves them out above 10,000 cells
-  unless asked), and density is not checked.
+- Five mutant survivors of the base bench have no test that catches them: three proofs that
+  they change no port were undecided, and two (97 and 4) are explained in `runs/mutants.rst`
+  but not shown. Two others are proved to change no port.
+- In the ECO revision's bench, a STOP in the exact opening cycle of a dropped block, or of the
+  first block after a gap, is not aimed at, and two planned mutants of the ECO logic were not
+  run (review rows A3, E3 and E4 in `doc/design_review.rst`).
+- The kit's extra DRC rules were run on the base revision's GDS only; density is not
+  checked.
 - The static IR drop assumes the chip's TopMetal2 straps at the pitch and offsets that
   `doc/integration.rst` states.
 - A gap of 2^24 cycles in `sample_valid`, and a whole block at the largest decimation ratio,
   are too long for the testbench and are not simulated.
-- The functional ECO on overrun handling (the second revision) has not been started.
 
 ## Building
 
-The project needs the IHP SG13G2 PDK, OpenROAD-flow-scripts, Verilator, Yosys, the rumur
-model checker (for `make model` only) and the machine's sign-off command `signoff`, which
-is the project's sign-off: only its verdict SIGNOFF PASS counts. The implementation tools
-and the steps each one runs are listed in `tools/README.rst`.
+The project needs the IHP SG13G2 PDK, OpenROAD-flow-scripts, OpenROAD, OpenSTA, KLayout,
+Verilator, Yosys, the rumur model checker (for `make model` only) and the machine's sign-off
+command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PASS counts. The
+implementation tools and the steps each one runs are listed in `tools/README.rst`.
 
 The test command is `make ci` (run by `.ci/run`).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, then synthesis, floorplan and placement, the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation |
-| `make synth` | synthesis of the whole design at the slow corner |
-| `make place`, `make route`, `make eco`, `make gds` | the layout stages, each redone when its inputs' content changes |
-| `make signoff` | the whole build to GDS, the sign-off command and the project's own checks |
+| `make gds` | the base revision from synthesis to GDS, each stage redone when its inputs' content changes |
+| `make eco-gds` | the ECO revision: the patches of `eco/` applied to a copy, its synthesis, and the ECO stage on the base revision's final layout |
+| `make signoff` | both revisions to GDS, the sign-off command on each, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views-all` | GDS, netlist, LEF, Liberty and SPEF at three corners, and an SDC per mode, for both revisions, with the outline and pin comparison |
 | `make scan-sim`, `make xsim` | scan shift through every chain, four-state reset simulation |
-| `make model` | the two protocol models (outside CI) |
+| `make model`, `make mutant-proofs` | the two protocol models and the mutant proofs (outside CI) |
 
 `build/` holds every result and is not committed; it may be a link to a larger disk.
 
@@ -78,13 +95,14 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `titlis_lac` |
+| `rtl/` | SystemVerilog, one module per file, top `titlis_lac` (base revision, frozen) |
 | `tb/`, `model/` | the self-checking testbench and its reference model |
+| `eco/` | the ECO revision's RTL and bench patches, its design file, and the ECO stage's scripts |
 | `constraints/` | the SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, routing and ECO scripts and the flow settings |
-| `scripts/` | the project's own checks and report helpers |
+| `flow/` | floorplan, power grid, scan, placement, routing, timing ECO and view scripts and the flow settings |
+| `scripts/` | the project's own checks, the ECO's netlist comparison and report helpers |
 | `murphi/` | the protocol models |
-| `signoff/` | the sign-off configuration and the locked limits; a pending list stands here while any item is open |
+| `signoff/` | the sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 | `tools/` | everything that names the implementation tools |
