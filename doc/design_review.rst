@@ -226,9 +226,10 @@ patch at commit 0a70253 implements the result. It also recomputed two
 figures of the base plan, the middle channel (112.51 um) and the link
 rate (3,733 Mb/s), which are corrected where they stand. The ECO
 revision's bench (``eco/bench.patch``) runs ``test=overrun`` and
-``test=drops`` for these rows. Two cases stay open: a STOP in the exact
-opening cycle of a dropped block or of the block after a gap (A3), and
-the two mutants named in E3 and E4, which were not run.
+``test=drops`` for these rows. The two mutants named in E3 and E4 were
+built into the ECO source and both are caught by ``test=overrun``
+(run record *ECO review mutants*). One case stays open: a STOP in the
+exact opening cycle of a dropped block or of the block after a gap (A3).
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,8 @@ the two mutants named in E3 and E4, which were not run.
        exception.
      - ``test=overrun``: ARM after a capture ended by STOP in a dropped
        block, spare byte 0 in the first block. The mutant without the
-       ``capture_start`` clear was not run (open)
+       ``capture_start`` clear is caught by ``test=overrun`` (run record
+       *ECO review mutants*)
    * - E4
      - "First drop no earlier than block ``9 - K``" passes a ``ring_room``
        that lags by one slot.
@@ -272,8 +274,8 @@ the two mutants named in E3 and E4, which were not run.
      - The test asserts the first drop exactly at block ``9 - K`` and the
        kept blocks in order after the host resumes.
      - ``test=overrun``: windows 0 to 4 with the host silent, first gap
-       exactly after block ``9 - K``. The off-by-one mutant was not run
-       (open)
+       exactly after block ``9 - K``. The off-by-one mutant is caught by
+       ``test=overrun`` (run record *ECO review mutants*)
    * - A1
      - The bus gates were said to close while a block is dropped, which
        would block the last written block's header words 2 and 3.
