@@ -61,8 +61,10 @@ Open points, each with its reason:
   they change no port were undecided, and two (97 and 4) are explained in `runs/mutants.rst`
   but not shown. Two others are proved to change no port.
 - In the ECO revision's bench, a STOP in the exact opening cycle of a dropped block, or of the
-  first block after a gap, is not aimed at, and two planned mutants of the ECO logic were not
-  run (review rows A3, E3 and E4 in `doc/design_review.rst`).
+  first block after a gap, is not aimed at (review row A3 in `doc/design_review.rst`). The two
+  mutants of the ECO logic that the review asked for are caught (`runs/eco_mutants.rst`).
+- The bench exits with status 0 after a failed run; sign-off and the records take its verdict
+  from the `BENCH PASS` or `BENCH FAIL` line it prints.
 - The kit's extra DRC rules were run on the base revision's GDS only; density is not
   checked.
 - The static IR drop assumes the chip's TopMetal2 straps at the pitch and offsets that
