@@ -43,16 +43,82 @@ def mutate(case, out):
     return path
 
 
+def expose(module, names):
+    return "".join(f"; expose {module}/w:{name}" for name in names)
+
+
 def read_ports(case, out):
-    """Ports of the original unit, as Yosys elaborates them."""
+    """Ports of the original unit, as Yosys elaborates them, and the widths of the exposed signals."""
     sources = [CELL_MODEL] + case["sources"]
-    script = f"read_slang -D FUNCTIONAL --top {case['top']} {' '.join(sources)}; write_json {out / 'ports.json'}"
+    names = case.get("expose", [])
+    script = (f"read_slang -D FUNCTIONAL --top {case['top']} {' '.join(sources)}; write_json {out / 'ports.json'}"
+              f"{expose(case['top'], names)}; write_json {out / 'exposed.json'}")
     subprocess.run(["yosys", "-q", "-p", script], check=True, stdout=subprocess.DEVNULL)
     module = json.loads((out / "ports.json").read_text())["modules"][case["top"]]
-    return [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
+    ports = [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
+    widened = json.loads((out / "exposed.json").read_text())["modules"][case["top"]]["ports"]
+    for name in names:
+        if name in module["ports"] or name not in widened:
+            sys.exit(f"expose names {name}, which is a port or no signal of {case['top']}")
+    return ports, [(name, len(widened[name]["bits"])) for name in names]
 
 
-def write_miter(case, ports, out):
+def environment(clock, reset, steady):
+    """Inputs come from flops of the same clock, so they change only after a rising edge.
+    The reset is asserted at any time and released on an edge, as by a reset synchronizer."""
+    lines = ["  logic started = 1'b0;", ""]
+    lines.append("  always @($global_clock) begin")
+    lines.append("    started <= 1'b1;")
+    lines.append("    if (!started) begin")
+    lines.append(f"      assume (!{reset});")
+    lines.append(f"    end else if (!$rose({clock})) begin")
+    lines.append(f"      assume ($stable({reset}) || !{reset});")
+    for name in steady:
+        lines.append(f"      assume ($stable({name}));")
+    lines.append("    end")
+    lines.append("  end")
+    lines.append("")
+    return lines
+
+
+def constraints(case):
+    """A checker of the inputs that holds by the specification, with assumptions only."""
+    if "constraints" not in case:
+        return []
+    return [f"  {case['constraints']['module']} u_constraints (.*);", ""]
+
+
+def write_lemma(case, ports, exposed, out):
+    """The original unit alone, with the lemma's own checker on its ports and exposed signals."""
+    clock = case.get("clock", "clk")
+    reset = case.get("reset", "rst_n")
+    held = case.get("held", {})
+    inputs = [(name, width) for name, direction, width in ports if direction == "input" and name not in held]
+    outputs = [(name, width) for name, direction, width in ports if direction == "output"]
+
+    lines = ["module proof_lemma ("]
+    lines.append(",\n".join(f"  input logic [{width - 1}:0] {name}" for name, width in inputs))
+    lines.append(");")
+    for name, width in outputs + exposed:
+        lines.append(f"  logic [{width - 1}:0] {name};")
+    lines.append("")
+    pins = [f"    .{name} ({name})" for name, _ in inputs + outputs + exposed]
+    pins += [f"    .{name} ({value})" for name, value in held.items()]
+    lines.append(f"  {case['top']} u_original (")
+    lines.append(",\n".join(pins))
+    lines.append("  );")
+    lines.append("")
+    lines.append(f"  {case['lemma']['module']} u_lemma (.*);")
+    lines.append("")
+    lines += environment(clock, reset, [name for name, _ in inputs if name not in (clock, reset)])
+    lines += constraints(case)
+    lines.append("endmodule")
+    path = out / "lemma.sv"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def write_miter(case, ports, exposed, out):
     """Both copies on the same inputs, each output compared in every step or under its condition."""
     clock = case.get("clock", "clk")
     reset = case.get("reset", "rst_n")
@@ -67,7 +133,7 @@ def write_miter(case, ports, out):
     lines = ["module proof_miter ("]
     lines.append(",\n".join(f"  input logic [{width - 1}:0] {name}" for name, width in inputs))
     lines.append(");")
-    for name, width in outputs:
+    for name, width in outputs + exposed:
         lines.append(f"  logic [{width - 1}:0] original_{name};")
         lines.append(f"  logic [{width - 1}:0] mutant_{name};")
     lines.append("")
@@ -75,28 +141,22 @@ def write_miter(case, ports, out):
     for copy, module in (("original", case["top"]), ("mutant", case["top"] + "_mutant")):
         pins = [f"    .{name} ({name})" for name, _ in inputs]
         pins += [f"    .{name} ({value})" for name, value in held.items()]
-        pins += [f"    .{name} ({copy}_{name})" for name, _ in outputs]
+        pins += [f"    .{name} ({copy}_{name})" for name, _ in outputs + exposed]
         lines.append(f"  {module} u_{copy} (")
         lines.append(",\n".join(pins))
         lines.append("  );")
         lines.append("")
 
-    # Inputs come from flops of the same clock, so they change only after a rising edge.
-    # The reset is asserted at any time and released on an edge, as by a reset synchronizer.
-    steady = [name for name, _ in inputs if name not in (clock, reset)]
-    lines.append("  logic started = 1'b0;")
-    lines.append("")
-    lines.append("  always @($global_clock) begin")
-    lines.append("    started <= 1'b1;")
-    lines.append("    if (!started) begin")
-    lines.append(f"      assume (!{reset});")
-    lines.append(f"    end else if (!$rose({clock})) begin")
-    lines.append(f"      assume ($stable({reset}) || !{reset});")
-    for name in steady:
-        lines.append(f"      assume ($stable({name}));")
-    lines.append("    end")
-    lines.append("  end")
-    lines.append("")
+    lines += environment(clock, reset, [name for name, _ in inputs if name not in (clock, reset)])
+    lines += constraints(case)
+
+    # The lemma, proved on the original alone, holds up to the first step in which the copies part
+    if "lemma" in case:
+        given = case["lemma"]["assume"].replace("@", "original_").replace("%", "mutant_")
+        lines.append("  always @(*) begin")
+        lines.append(f"    assume ({given});")
+        lines.append("  end")
+        lines.append("")
 
     lines.append("  always @(*) begin")
     for name, _ in outputs:
@@ -112,12 +172,22 @@ def write_miter(case, ports, out):
     return path
 
 
-def write_script(case, mutant, miter, out):
-    sources = [CELL_MODEL] + case["sources"] + [str(mutant)]
-    script = [
-        f"read_slang -D FUNCTIONAL --top {case['top']} --top {case['top']}_mutant {' '.join(sources)}",
-        f"read_verilog -formal -sv {miter}",
-        "prep -top proof_miter",
+def write_script(case, mutant, miter, out, name="miter"):
+    """Both copies for the miter, or the original alone with the lemma's checker."""
+    names = case.get("expose", [])
+    if "constraints" in case:
+        miter = f"{case['constraints']['file']} {miter}"
+    if mutant is None:
+        sources = [CELL_MODEL] + case["sources"]
+        read = [f"read_slang -D FUNCTIONAL --top {case['top']} {' '.join(sources)}{expose(case['top'], names)}",
+                f"read_verilog -formal -sv {case['lemma']['file']} {miter}"]
+    else:
+        sources = [CELL_MODEL] + case["sources"] + [str(mutant)]
+        read = [f"read_slang -D FUNCTIONAL --top {case['top']} --top {case['top']}_mutant {' '.join(sources)}"
+                f"{expose(case['top'], names)}{expose(case['top'] + '_mutant', names)}",
+                f"read_verilog -formal -sv {miter}"]
+    script = read + [
+        f"prep -top proof_{name}",
         "flatten",
         "setundef -zero -init",
         "clk2fflogic",
@@ -129,9 +199,9 @@ def write_script(case, mutant, miter, out):
         "aigmap",
         "opt_clean",
         "setundef -zero",
-        f"write_aiger -zinit {out / 'miter.aig'}",
+        f"write_aiger -zinit {out / (name + '.aig')}",
     ]
-    path = out / "miter.ys"
+    path = out / f"{name}.ys"
     path.write_text("\n".join(script) + "\n")
     return path
 
@@ -146,6 +216,21 @@ def abc(command, out, case):
         return "time-out\n"
 
 
+def decide(aig, out, case):
+    """Signal correspondence merges what both copies share and leaves the cone of the change.
+    Where its own short model checking runs out, the reduced miter gets a longer one."""
+    # The assumptions stay constraints for the first merge, so that it may use a lemma's
+    text = abc(f"read_aiger {aig}; scorr -c; fold; dprove -v", out, case)
+    if "Networks are UNDECIDED" in text and (out / "sm01.aig").exists():
+        text += abc(f"read_aiger {out / 'sm01.aig'}; pdr -v -T {case.get('timeout', 900)}", out, case)
+    # A miter that the merge leaves without flops is decided by a combinational check
+    if "Networks are equivalent" in text or "Property proved" in text or re.search(r"Running CEC\.\s+UNSATISFIABLE", text):
+        return "EQUIVALENT", text
+    if "Networks are not equivalent" in text or "was asserted in frame" in text:
+        return "DIFFERENT", text
+    return "UNDECIDED", text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
@@ -156,24 +241,30 @@ def main():
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     mutant = mutate(case, out)
-    ports = read_ports(case, out)
-    miter = write_miter(case, ports, out)
+    ports, exposed = read_ports(case, out)
+
+    # A lemma is proved on the original first, and the miter then assumes it
+    if "lemma" in case:
+        lemma_out = out / "lemma"
+        lemma_out.mkdir(exist_ok=True)
+        lemma = write_lemma(case, ports, exposed, lemma_out)
+        script = write_script(case, None, lemma, lemma_out, "lemma")
+        subprocess.run(["yosys", "-q", "-l", str(lemma_out / "lemma.log"), str(script)], check=True,
+                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        status, text = decide(lemma_out / "lemma.aig", lemma_out, case)
+        (lemma_out / "proof.log").write_text(text)
+        verdict = {"EQUIVALENT": "PROVED", "DIFFERENT": "FALSE"}.get(status, "UNDECIDED")
+        print(f"{pathlib.Path(args.case).stem} lemma: {verdict}")
+        if status != "EQUIVALENT":
+            print(f"{pathlib.Path(args.case).stem}: UNDECIDED")
+            sys.exit(2)
+
+    miter = write_miter(case, ports, exposed, out)
     script = write_script(case, mutant, miter, out)
     subprocess.run(["yosys", "-q", "-l", str(out / "miter.log"), str(script)], check=True,
                    stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-
-    # Signal correspondence merges what both copies share and leaves the cone of the change.
-    # Where its own short model checking runs out, the reduced miter gets a longer one.
-    text = abc(f"read_aiger {out / 'miter.aig'}; fold; dprove -v", out, case)
-    if "Networks are UNDECIDED" in text and (out / "sm01.aig").exists():
-        text += abc(f"read_aiger {out / 'sm01.aig'}; pdr -v -T {case.get('timeout', 900)}", out, case)
+    status, text = decide(out / "miter.aig", out, case)
     (out / "proof.log").write_text(text)
-    if "Networks are equivalent" in text or "Property proved" in text:
-        status = "EQUIVALENT"
-    elif "Networks are not equivalent" in text or "was asserted in frame" in text:
-        status = "DIFFERENT"
-    else:
-        status = "UNDECIDED"
     print(f"{pathlib.Path(args.case).stem}: {status}")
 
     # Only a proof passes. A difference exits 1 and an undecided run 2.

@@ -1,0 +1,30 @@
+// The IN word count taken to agree with one that every descriptor sets, read or not.
+module ep0_in_count_lemma_unread (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [4:0]  in_count,
+  input logic [1:0]  command,
+  input logic [1:0]  send,
+  input logic [2:0]  packet,
+  input logic        command_accept,
+  input logic [31:0] command_data
+);
+
+  logic [4:0] every_count;
+  logic [6:0] rounded;
+
+  assign rounded = command_data[22:16] + 7'd3;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      every_count <= 5'd1;
+    end else if (command_accept && command == 2'd0) begin
+      every_count <= rounded[6:2];
+    end
+  end
+
+  always @(*) begin
+    assert (in_count == every_count);
+  end
+
+endmodule
