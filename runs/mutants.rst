@@ -21,9 +21,28 @@ then BMC and PDR) decides the miter, and an undecided reduced miter gets another
 Only "equivalent" passes. The equivalence checker was tried first and refuses RTL as its
 candidate (``tools/``).
 
+A mutant that only changes a register which the unit reads under some condition cannot be
+merged this way, because the two registers differ while nothing reads them. Such a case names
+a lemma. The signals it needs are brought out of the unit (``expose``), and a checker beside
+the original alone keeps a register that follows the mutant's rule and asserts that it equals
+the original wherever the original reads it. The lemma is proved first, and the miter then
+assumes the two copies' registers equal under the same condition. This is sound: until the
+copies first differ in some other state, the mutant's register sees the same inputs as the
+checker's, so the assumption holds on every trace up to the first difference, and that
+difference would still be found. Signal correspondence takes the assumptions as constraints
+(``scorr -c``) before they are folded into the outputs. A case can also hold the unit's inputs
+to rules of the specification (``constraints``), with assumptions only.
+
 ``tests/cases/mutant_proof_observable.toml`` moves every frame address of the packer by one,
 which shows at its ports. The script reports it as a difference and exits 1, which the make
-target requires.
+target requires. Two more cases check the lemmas:
+
+- ``mutant_proof_false_lemma.toml`` asserts the IN word count of ``ep0_bridge`` equal to one
+  that every descriptor sets, in every cycle. The lemma is found false in frame 7, and the
+  script exits 2.
+- ``mutant_proof_lemma_observable.toml`` keeps the lemma of ``link_resend_on`` assumed and
+  changes the LBAD command word, which shows at the PIPE. The lemma is proved and the miter
+  comes out different (exit 1), so the assumption does not hide a change.
 
 Survivors
 ---------
@@ -61,22 +80,29 @@ The numbers below are that run's.
    * - 1
      - ``bulk_out``: slot 1's address loads whenever ``word_index`` is 2
      - Slot 1 is drained only after a good DPP of two or more writes, which overwrites it
-       with its own third word, since the link passes a DPP as good only with the DPH's byte
-       count. Proof ``bulk_out_address_enable`` with the link's receive side in front
-       (``tests/formal/link_bulk_out.sv``).
-     - undecided, open
+       with its own third word. The unit is ``bulk_out`` alone, with its inputs held to the
+       link's receive rules below. The lemma ``bulk_out_slot_lemma`` proves that slot 1
+       equals a register loaded whenever ``word_index`` is 2 in every cycle that drains it.
+       Proof ``bulk_out_address_enable``.
+     - equivalent under the link's receive rules, 79 s
    * - 108
      - ``ep0_bridge``: every descriptor sets the IN word count
      - Descriptors are refused while an IN packet is held or sent, and a kind 1 descriptor
-       sets the count again before the next one loads. Proof ``ep0_in_count``, the count
-       compared while a data header is offered.
-     - undecided, open
+       sets the count again before the next one loads. The lemma ``ep0_in_count_lemma``
+       proves the count equal to one that every descriptor sets while a data frame is
+       taken, a DPP is sent or a data header is offered. Proof ``ep0_in_count``.
+     - equivalent, 10 s
    * - 99
      - ``link_layer``: taking the last resend no longer ends the resend
      - ``resend_on`` falls a cycle later, so ``new_header_ok`` rises a cycle later, while the
-       transmitter is still sending the resent header for four cycles. Proof
-       ``link_resend_on`` on ``usb_link``.
-     - undecided (time-out), open
+       transmitter is still sending the resent header for four cycles. A resend taken from a
+       stale offer just after an LBAD sets ``resend_on`` in the original only, and the LRTY
+       that must go out first sets it in both. The unit is the link layer with the
+       transmitter (``tests/formal/link_tx.sv``), with the received headers and commands
+       free. The lemma ``link_resend_lemma`` proves that both offers, made from a flag that
+       only the pointer catching up, an LBAD or the link going down ends, match at every
+       packet boundary. Proof ``link_resend_on``.
+     - equivalent, 30 s
    * - 97
      - ``bulk_in``: a header is not counted when an ACK without RTY arrives as it is taken
      - The ACK's ``ack_event`` comes two cycles after the link delivers it, in the cycle in
@@ -97,6 +123,59 @@ The numbers below are that run's.
        so no check from the specification can fail, and no proof can pass.
      - open
 
+Proof runs
+----------
+
+``make mutant-proofs CPUS=8-14`` passed in 160 s with the three new proofs. Each lemma is
+proved first, and each miter is then left without flops by signal correspondence under its
+constraints, so a combinational check closes it::
+
+   bulk_out_address_enable lemma: PROVED      Networks are equivalent.  Time =    69.07 sec
+   bulk_out_address_enable: EQUIVALENT        Running CEC.  UNSATISFIABLE
+   ep0_in_count lemma: PROVED                 Property proved using interpolation.
+   ep0_in_count: EQUIVALENT                   Running CEC.  UNSATISFIABLE
+   link_resend_on lemma: PROVED               Property proved using interpolation.
+   link_resend_on: EQUIVALENT                 Running CEC.  UNSATISFIABLE
+   packer_block_keep: EQUIVALENT
+   packer_header_clock: EQUIVALENT
+   mutant_proof_observable: DIFFERENT
+
+The lemma cases in ``tests/cases`` were run on their own::
+
+   mutant_proof_false_lemma lemma: FALSE       (asserted in frame 7, exit 2)
+   mutant_proof_lemma_observable lemma: PROVED
+   mutant_proof_lemma_observable: DIFFERENT    (exit 1)
+
+Before the lemmas, ``link_resend_on`` on all of ``usb_link`` timed out, and the first try
+at mutant 1's lemma with the link's receive side in front of ``bulk_out`` was undecided
+after 900 s of PDR. In the make run the lemmas took 1 s (``ep0_in_count``), 7 s
+(``link_resend_on``) and 69 s (``bulk_out_address_enable``). Every proof runs on ABC alone,
+and none covers a 64-bit sum.
+
+The link's receive rules
+------------------------
+
+The proof of mutant 1 takes ``bulk_out`` without the link in front, because PDR did not decide
+the lemma through the link's receive side in 900 s. Its inputs are held instead to these rules
+(``tests/formal/link_dpp_byte_count.sv``), which follow from Titlis-LAC interface, USB link
+subset, Symbols and framing:
+
+- No header is delivered in the cycle in which a DPP starts or while it is passed on. Any
+  other framing before DPPEND aborts the DPP, and a header is delivered only after its own
+  framing and words have followed.
+- Payload words come only from the cycle in which a DPP starts until it ends or aborts,
+  because the payload lies between DPPSTART and the CRC-32 before DPPEND.
+- A DPP ends or aborts in a cycle after its start, and only once it has started.
+- A DPP that ends good has ``ceil(L / 4)`` payload words, where ``L`` is the data length of
+  the header delivered last before it. A DPP is passed on only if its DPPSTART is the next
+  packet framing after a delivered DPH, and it is good only with its DPH's byte count.
+
+These rules are assumed, not proved on the link, and the proof depends on them. Without the
+third rule the lemma is false: a DPP that starts and aborts in the same cycle is not seen by
+``bulk_out``, which then commits a later one-word DPP under the longer DPH before it. The rules
+leave the drain of slot 1 reachable. A checker that asserts slot 1 is never drained after a
+four-word DPP was found false under them (the check was not kept).
+
 A directed run that stepped the host's ACK delay by one link cycle with every block, from 2 to
 401 cycles over 400 blocks at 12 channels, passed with mutant 97 built into the RTL, as the
 analysis above expects. It caught nothing, so it was not added to the testbench.
@@ -104,9 +183,9 @@ analysis above expects. It caught nothing, so it was not added to the testbench.
 Open
 ----
 
-- Proofs of mutants 1, 108 and 99 are undecided. They need invariants that PDR did not find in
-  900 s (the byte count behind a good DPP, the IN buffer's hold on descriptors) or a smaller
-  unit than ``usb_link`` (the link layer with the transmitter alone).
+- The proof of mutant 1 rests on the link's receive rules, which are assumed. Proving them as
+  properties of ``usb_link`` would close it. The same lemma with the link's receive side in
+  front of ``bulk_out`` stayed undecided after 900 s of PDR.
 - Mutant 97 needs a run that drops ``pipe_link_up`` for one cycle at a swept offset after each
   ACK sent while a block header waits.
 - Mutant 4 stays a survivor unless the interface fixes the order of headers that become ready
