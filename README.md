@@ -57,9 +57,11 @@ Open points, each with its reason:
 
 - The design comes out at 21,089 cells, about two thirds of the 31,000-cell estimate, with
   the trigger at its largest stage count. Nothing was added to reach the estimate.
-- Five mutant survivors of the base bench have no test that catches them: three proofs that
-  they change no port were undecided, and two (97 and 4) are explained in `runs/mutants.rst`
-  but not shown. Two others are proved to change no port.
+- Of the seven mutant survivors of the base bench, five are proved to change no port of their
+  unit (`make mutant-proofs`, `runs/mutants.rst`); the proof of mutant 1 assumes four rules of
+  the link's receive side from the interface specification rather than proving them. Mutant
+  97 survived two directed attempts, and mutant 4 changes only an order that the interface
+  leaves free; neither has a test that catches it.
 - In the ECO revision's bench, a STOP in the exact opening cycle of a dropped block, or of the
   first block after a gap, is not aimed at (review row A3 in `doc/design_review.rst`). The two
   mutants of the ECO logic that the review asked for are caught (`runs/eco_mutants.rst`).
