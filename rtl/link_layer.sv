@@ -168,7 +168,9 @@ module link_layer (
   // Offers to the scheduler are registered to keep tx_hdr_ready short. A
   // stale offer is safe because taking anything keeps the scheduler busy for
   // several cycles, but an LGOOD can end a resend in the meantime, so the
-  // resend offer is checked against the live pointer.
+  // resend offer is checked against the live pointer. The new-header offer
+  // takes link_up as well, because link_active is a cycle later and would
+  // leave the offer standing after a link drop of one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_pending <= 1'b0;
@@ -178,7 +180,7 @@ module link_layer (
       command_pending <= link_up && (lbad_pending || lrty_pending || lgood_pending || lcrd_owed != 3'd0);
       resend_offer    <= link_up && resend_on && !advert_wait && !lrty_pending && resend_ptr != tx_seq
                       && (resend_ptr != credit_ptr || credit != 3'd0);
-      new_header_ok   <= link_active && !resend_on && !lrty_pending && outstanding != 3'd4 && credit != 3'd0;
+      new_header_ok   <= link_up && link_active && !resend_on && !lrty_pending && outstanding != 3'd4 && credit != 3'd0;
     end
   end
 
