@@ -368,7 +368,8 @@ include murphi/model.mk
 
 # MUTANT PROOFS
 # Outside CI: each mutant that no test can catch is proved equal to the RTL at its unit's
-# ports, and a change that shows at the ports must come out as a difference (exit 1).
+# ports, and a change that shows at the ports must come out as a difference (exit 1). On the
+# link layer before its new-header offer took link_up, mutant 97's lemma must be found false.
 MUTANT_DIR = $(BUILD)/mutant-proofs
 MUTANT_CASES = $(wildcard tests/mutants/*.toml)
 .PHONY: mutant-proofs
@@ -380,6 +381,12 @@ mutant-proofs:
 	done; \
 	$(PIN) python3 scripts/mutant_proof.py tests/cases/mutant_proof_observable.toml --out $(MUTANT_DIR)/observable; \
 	test $$? -eq 1 || failed=1; \
+	mkdir -p $(MUTANT_DIR)/stale_offer; \
+	patch -s -o - rtl/link_layer.sv tests/cases/link_layer_stale_offer.patch \
+		> $(MUTANT_DIR)/stale_offer/link_layer.sv || failed=1; \
+	$(PIN) python3 scripts/mutant_proof.py tests/cases/mutant_proof_stale_offer.toml --out $(MUTANT_DIR)/stale_offer \
+		| tee $(MUTANT_DIR)/stale_offer.txt; \
+	grep -q "lemma: FALSE" $(MUTANT_DIR)/stale_offer.txt || failed=1; \
 	test $$failed -eq 0
 
 # OWN SIMULATIONS

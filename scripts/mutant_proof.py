@@ -189,6 +189,7 @@ def write_script(case, mutant, miter, out, name="miter"):
     script = read + [
         f"prep -top proof_{name}",
         "flatten",
+        "memory_map",
         "setundef -zero -init",
         "clk2fflogic",
         "setundef -undriven -anyseq",
