@@ -41,6 +41,15 @@ proc driver_place {net} {
     return ""
 }
 
+proc driver_strength {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {_(\d+)$} [[[$iterm getInst] getMaster] getName] -> size]} {
+            return $size
+        }
+    }
+    return 0
+}
+
 proc load_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -235,7 +244,9 @@ foreach item $new_cells {
 # CLOCK LEAVES
 # New flops join the leaves of the free-running sample clock that clock the named registers,
 # nearest first, up to eight sinks a leaf. Each flop stands beside its leaf's driver, as the
-# registers on that leaf do, so that the leaf keeps its short wires and sharp edges.
+# registers on that leaf do, so that the leaf keeps its short wires and sharp edges. Only
+# leaves driven at strength 4 or more take them: the tree sizes a weaker leaf driver for the
+# few sinks it has, and seven new flops on a buf_1 leaf broke the clock slew limit.
 # The leaves are traced back to the clock port through buffers and inverters alone, so that no
 # clock gate can stop the new flops.
 proc ungated {net port} {
@@ -282,6 +293,7 @@ foreach name [lsort $registers] {
     set best_cost 1e30
     foreach net $leaves {
         if {[dict get $leaf_load [$net getName]] >= 8} continue
+        if {[driver_strength $net] < 4} continue
         set cost [distance [driver_place $net] [dict get $position $name]]
         if {$cost < $best_cost} {
             set best $net
