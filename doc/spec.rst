@@ -918,6 +918,14 @@ layout holds 544,090 um2 of cells in a core of 2,988.96 x 854.28 um, 51.5%
 with the SRAMs. From here on a change to ``rtl/`` needs a reason from a
 sign-off report, a review or a failing test, written in its commit.
 
+One change followed release 1.0. A proof of the link layer with its
+transmitter found that after ``pipe_link_up`` was low for a single cycle
+the new-header offer still stood, so a waiting header went out ahead of the
+advertisement (Titlis-LAC interface, Timers and Recovery). Commit d1d7076
+adds ``link_up`` to that offer, one gate in ``link_layer``. The design then
+synthesizes to 21,095 cells (19,627 logic cells, 4,949 registers), and
+both revisions were built again from it in the same outline.
+
 ECO revision
 ============
 
@@ -1129,13 +1137,19 @@ from. It takes the leaves that clock ``commit_pointer``, ``done_pointer``
 and ``commit_step``, follows each back to the ``sample_clk`` port, and
 stops if any path passes anything but a buffer or an inverter. Each new
 flop joins the nearest of those leaves that still has fewer than eight
-sinks, the kit's fanout limit.
+sinks, the kit's fanout limit, and whose driver has a drive strength of 4
+or more. The tree sizes a weaker leaf driver for the few sinks it has, and
+seven new flops on a ``buf_1`` leaf broke the clock slew limit.
 
-In the base layout of the run record *Overrun ECO on the routed layout* the pointer
-registers sit on four leaves, ``clknet_leaf_125_sample_clk`` to
-``clknet_leaf_128_sample_clk``, each driving two or three flops. The
-stage put ``lost_blocks[5:0]`` on leaf 128 and ``lost_blocks[7:6]`` on
-leaf 127, which then drive eight and five flops. The only gated leaves of
+In the base layout of release 1.0 the pointer registers sat on four
+leaves, ``clknet_leaf_125_sample_clk`` to ``clknet_leaf_128_sample_clk``,
+and the stage put ``lost_blocks[5:0]`` on leaf 128 and
+``lost_blocks[7:6]`` on leaf 127. In the layout of release 1.1 they sit on
+five leaves, ``clknet_leaf_119_sample_clk`` to
+``clknet_leaf_122_sample_clk`` and ``clknet_leaf_154_sample_clk``, and the
+stage puts ``lost_blocks[5:0]`` on leaf 121 and ``lost_blocks[7:6]`` on
+leaf 122, both driven by ``buf_4``, which then drive eight and four flops
+(run record *Link layer fix and release 1.1*). The only gated leaves of
 ``ring_write`` are those of the two bus clock gates, which open only for
 kept data words and header words.
 

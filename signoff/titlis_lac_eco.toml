@@ -17,7 +17,7 @@ gds = "build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.gds"
 start = "build/place/results/ihp-sg13g2/titlis_lac/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_ring_write.lost_blocks*"]
-reason = "the lost-block counter's flops are new sinks of clknet_leaf_88_sample_clk and clknet_leaf_89_sample_clk"
+reason = "the lost-block counter's flops are new sinks of the sample-clock leaves that clock the ring_write pointers, which the ECO stage names in its log"
 
 # ECO TARGETS
 [[goal]]
