@@ -105,23 +105,24 @@ The numbers below are that run's.
      - equivalent, 30 s
    * - 97
      - ``bulk_in``: a header is not counted when an ACK without RTY arrives as it is taken
-     - The ACK's ``ack_event`` comes two cycles after the link delivers it, in the cycle in
-       which the LGOOD that it is owed makes ``command_pending`` high, and the transmitter
-       then takes no header. So the two never meet while ``pipe_link_up`` stays high. A
-       one-cycle drop of ``pipe_link_up`` in the delivery cycle clears ``command_pending``
-       and could let them meet. A trial in ``test=link`` dropped ``pipe_link_up`` for one
-       cycle at offsets 0 to 15 after each of 97 ACKs (12 channels, ratio 3, seeds 1 to 21),
-       with the mutant built in, and passed: at ratio 3 no block header waits when an ACK
-       arrives. The trial was not kept. Ratio 1 or 2, with the ACK delivered near the end of
-       a data packet, is the next case to try.
-     - open
+     - The ACK's ``ack_event`` comes in the cycle in which the LGOOD that it is owed holds the
+       transmitter, so no Bulk-IN header is taken then. The unit is ``bulk_in`` behind the
+       arbiter and the link layer with its transmitter (``tests/formal/link_bulk_in.sv``), with
+       the received events, the other units' headers and the ring free, and ``pipe_link_up``
+       free as well. The lemma ``bulk_in_ack_lemma`` proves that no Bulk-IN header is taken
+       while ``ack_event`` is high. Proof ``bulk_in_ack_count``. The first run of this lemma
+       found a defect of the link layer (below).
+     - equivalent, after the fix of the link layer
    * - 4
      - ``bulk_in``: the state after an NRDY or ERDY goes through the data state
-     - The next Bulk-IN decision comes one link cycle later. The transmitter is busy with the
-       NRDY or ERDY for longer than that, so only the order against a header of another unit
-       that becomes ready in that one cycle can change. The interface leaves that order free,
-       so no check from the specification can fail, and no proof can pass.
-     - open
+     - The next Bulk-IN decision comes one link cycle later, so the ERDY or DPH that follows
+       an NRDY or ERDY can be offered a cycle later, its NumP can count a block that became
+       ready in that cycle, and a header of another unit that becomes ready then can go first.
+       The interface fixes none of these, so no check from the specification can fail. The
+       miter in the same harness as mutant 97 (``tests/open/``) comes out different, also
+       with no header delivered or offered and the ring's inputs held for three cycles after
+       the NRDY or ERDY is taken (below).
+     - open, observable
 
 Proof runs
 ----------
@@ -176,6 +177,65 @@ third rule the lemma is false: a DPP that starts and aborts in the same cycle is
 leave the drain of slot 1 reachable. A checker that asserts slot 1 is never drained after a
 four-word DPP was found false under them (the check was not kept).
 
+A link drop of one cycle
+-----------------------
+
+The lemma of mutant 97 was first run on the link layer of release 1.0 and found false in frame
+21. The model checker's trace, read back as waveforms, shows the sequence. ``pipe_link_up`` is
+low for one cycle while a Bulk-IN header waits for the transmitter. The link layer's offer of
+a new header is a register loaded from ``link_active``, which is itself a register after
+``link_up``, so the offer still stands in the first cycle in which the link is up again. The
+transmitter is at a packet boundary, with no link command or resend pending yet, and takes the
+header at once: ahead of the LGOOD advertisement, with no credit, and in the cycle of an ACK's
+event. The credit count then reads four instead of zero. Titlis-LAC interface, Timers and
+Recovery, sends new headers only once both advertisements are done, so this is a defect of
+the RTL, not of the mutant.
+
+The offer now takes ``link_up`` as well (commit d1d7076), the lemma holds for link drops of
+any length, and mutant 97 is equivalent. The case ``tests/cases/mutant_proof_stale_offer.toml``
+runs the lemma on the link layer before the fix (``link_layer_stale_offer.patch``) and must
+find it false, which ``make mutant-proofs`` checks::
+
+   bulk_in_ack_count lemma: PROVED
+   bulk_in_ack_count: EQUIVALENT
+   mutant_proof_stale_offer lemma: FALSE
+
+The testbench had one single-cycle drop, in ``test=link``, inside a device header at a ratio
+at which no Bulk-IN header waits, and its host model did not check that nothing comes ahead
+of the advertisement. The host now fails a device header that comes ahead of the device's
+LGOOD advertisement, and a new header ahead of its four LCRDs. ``test=link`` drops
+``pipe_link_up`` for one cycle at each of 0 to 15 cycles after the DPPEND of an accepted
+Bulk-IN block, at ratio 1 with four blocks between drops, timed from what the host sees at the
+PIPE alone. Built with the old link layer, it fails at offsets 2 and 3 (seed 1)::
+
+   host: ERROR device header before its advertisement: DPH ep1  in seq 10 length 1024
+   host: ERROR new device header after 0 of the four advertised LCRDs: DPH ep1  in seq 10 length 1024
+   link: drop 2 cycles after DPPEND failed
+
+With the repository RTL it passes, as do ``workload``, ``errors``, ``resets`` and ``stop``,
+and ``test=link`` with both ECO patches applied. The run record *Link layer fix and release
+1.1* gives the sign-off runs.
+
+Mutant 4
+--------
+
+The two miters of mutant 4 in ``tests/open/`` use the harness of mutant 97 on the corrected
+link layer. Run with ``scripts/mutant_proof.py CASE --out DIR`` on one core, both come out
+different:
+
+.. code-block:: text
+
+   bulk_in_flow_state: DIFFERENT         asserted in frame 27 of the reduced miter, 16 min
+   bulk_in_flow_state_quiet: DIFFERENT   asserted in frame 39 of the reduced miter, 20 min
+
+The second holds ``bulk_out`` and ``ep0_bridge`` silent, delivers no header and keeps the
+ring's inputs for three cycles after an NRDY or ERDY is taken
+(``tests/formal/bulk_in_flow_quiet.sv``), so its difference lies outside those three causes.
+One candidate by reading the RTL is an ACK that reaches Bulk-IN in the cycle in which the NRDY
+is taken, which the window does not cover: the original then decides the next block a cycle
+earlier. We did not confirm it, because a witness from bounded model checking had reached only
+frame 19 of 39 after 150 s, and each further frame took longer, so we stopped it.
+
 A directed run that stepped the host's ACK delay by one link cycle with every block, from 2 to
 401 cycles over 400 blocks at 12 channels, passed with mutant 97 built into the RTL, as the
 analysis above expects. It caught nothing, so it was not added to the testbench.
@@ -186,7 +246,9 @@ Open
 - The proof of mutant 1 rests on the link's receive rules, which are assumed. Proving them as
   properties of ``usb_link`` would close it. The same lemma with the link's receive side in
   front of ``bulk_out`` stayed undecided after 900 s of PDR.
-- Mutant 97 needs a run that drops ``pipe_link_up`` for one cycle at a swept offset after each
-  ACK sent while a block header waits.
-- Mutant 4 stays a survivor unless the interface fixes the order of headers that become ready
-  in consecutive cycles.
+- Mutant 4 changes when Bulk-IN's next decision is made after an NRDY or ERDY, which shows at
+  the PIPE. The interface does not fix that cycle, so no test from the specification can catch
+  it, and no equivalence holds. The two miters in ``tests/open/`` show it is observable. The
+  second one still found a difference with the inputs held, which we did not trace to its
+  sequence, because the model checker's witness at that depth did not come back in the time
+  we gave it.
