@@ -32,7 +32,7 @@ module link_resend_lemma (
     end else begin
       late_offer     <= link_up && late_on && !advert_wait && !lrty_pending && resend_ptr != tx_seq
                      && (resend_ptr != credit_ptr || credit != 3'd0);
-      late_header_ok <= link_active && !late_on && !lrty_pending && outstanding != 3'd4 && credit != 3'd0;
+      late_header_ok <= link_up && link_active && !late_on && !lrty_pending && outstanding != 3'd4 && credit != 3'd0;
       if (!link_up || is_lbad) begin
         late_on <= 1'b0;
       end else if ((command_taken && send_lrty) || (is_lgood && advert_wait)) begin
