@@ -445,10 +445,10 @@ same layout, in ns:
 Both revisions from the release
 -------------------------------
 
-The fresh clone of commit eb1745d built the views of both revisions from
-the release layouts in its first ``make signoff``, and its second found
-them up to date (run record *Closure from a clean checkout*). Every SDC
-read back cleanly at each corner, and the comparison gave::
+The fresh clone of commit 6ef97cd built the views of both revisions of
+release 1.1 in its ``make signoff`` (run record *Link layer fix and
+release 1.1*). Every SDC read back cleanly at each corner, and the
+comparison gave::
 
    PASS  build/views/titlis_lac_eco/titlis_lac_eco.lef: same outline and 212 pins on the same layers and places
    PASS  build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.def: same outline and 212 pins on the same layers and places

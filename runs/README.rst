@@ -29,4 +29,8 @@ data slew limit 0.75 ns    GDS, part sign-off  0.982                0.588       
 scan_en timed, fresh run   GDS, sign-off       0.747                0.461              0.000     0.028      0         0        567,553          closure.rst
 ECO, flops far from leaf   GDS, part sign-off  -0.050               not read           -0.081    not read   not read  0        not read         eco_layout.rst
 ECO, fresh clone           GDS, sign-off       0.265                0.461              0.000     0.036      not read  0        568,588          eco_layout.rst
+link fix, base rebuild     GDS, sign-off       0.499                0.623              0.000     0.064      0         0        571,899          link_fix.rst
+ECO on a buf_1 leaf        GDS, sign-off       not read             not read           0.000     0.064      not read  0        573,010          link_fix.rst
+release 1.1, fresh clone   GDS, sign-off       0.499                0.623              0.000     0.064      0         0        571,899          link_fix.rst
+ECO, release 1.1           GDS, sign-off       0.460                0.620              0.000     0.064      not read  0        572,997          link_fix.rst
 =========================  ==================  ===================  =================  ========  =========  ========  =======  ===============  ===================

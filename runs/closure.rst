@@ -7,6 +7,9 @@ shows it: a fresh clone of commit eb1745d with an empty build folder, ``make sig
 SIGNOFF_ARGS=--record``, which builds both revisions to GDS and runs the sign-off command, the
 own checks and the hand-off views.
 
+This record is of release 1.0. Release 1.1 replaced its layouts and figures after a fix in the
+link layer (run record *Link layer fix and release 1.1*).
+
 Frozen outline
 --------------
 

@@ -10,6 +10,9 @@ stage streams the GDS. Macros, clock tree, grid, outline and pins stay as they a
 The trials below were judged in the working checkout with ``signoff run
 signoff/titlis_lac_eco.toml --only ...`` on each layout. The final figures come from the
 fresh clone of commit eb1745d that the run record *Closure from a clean checkout* describes.
+Release 1.1 built the ECO revision again on the corrected base layout, with new flops only on
+strongly driven clock leaves; its figures are in the run record *Link layer fix and release
+1.1*.
 
 Difference
 ----------

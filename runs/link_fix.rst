@@ -81,3 +81,77 @@ at offsets 2 and 3, and with the repository RTL it passes (seed 1)::
 
 A run that prints ``BENCH FAIL`` now also ends with a non-zero exit status. The run is longer
 than before (395 us against 94 us simulated), and only seed 1 was run by hand.
+
+Fresh clone
+-----------
+
+A fresh clone of commit 6ef97cd, with an empty build folder, built both layouts with ``make
+gds`` and ``make eco-gds`` and then ran ``make signoff SIGNOFF_ARGS=--record``. Its final DEFs
+are byte for byte those of the working checkout's builds above. Every part passed::
+
+   SIGNOFF PASS titlis_lac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  routed utilization 52.6% lies within 2 points of 52%
+   PASS  skew within 0.3 ns and SRAM clock slew within 0.2 ns in every mode and corner
+   PASS  nothing on TopMetal2, so no TM2.bR spacing to keep
+   SCAN-SIM PASS  8 chains, 4949 flops, build/place/results/ihp-sg13g2/titlis_lac/base/6_final.v
+   XSIM PASS  2 runs (rtl, synth), no unknown control output after reset
+   SIGNOFF PASS titlis_lac_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   floorplan and scan targets met
+   SCAN-SIM PASS  8 chains, 4957 flops, build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.v
+   XSIM PASS  3 runs (rtl, synth, final), no unknown control output after reset
+   PASS  build/views/titlis_lac_eco/titlis_lac_eco.lef: same outline and 212 pins on the same layers and places
+   PASS  build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.def: same outline and 212 pins on the same layers and places
+   3 passed, 0 failed
+
+The lock was compared in both runs, the ECO netlist was found equivalent to the patched RTL by
+the project's own job as well, and sign-off's mutant check drew the same seven survivors as
+before. ``runs/signoff.csv`` is that run's record.
+
+======================  ==========================  ==========================
+Figure                  Base revision               ECO revision
+======================  ==========================  ==========================
+Setup, func, slow       +0.499 ns (``sample_clk``)  +0.460 ns (``sample_clk``)
+Setup, shift, slow      +0.937 ns                   +0.937 ns
+Hold, fast              +0.064 ns                   +0.064 ns
+Routed utilization      52.56%                      52.60%
+IR drop                 0.180%                      0.180%
+Power on the workload   28.67 mW                    28.79 mW
+ECO cells               -                           138 added, 3 moved
+======================  ==========================  ==========================
+
+``scripts/clock_slack.tcl`` on the same parasitics reads +0.499 ns into ``sample_clk`` and
++0.623 ns into ``pipe_clk`` for the base revision, and +0.460 ns and +0.620 ns for the ECO
+revision, setup and recovery together. The scan enable's worst slacks in shift mode are
++20.35 ns setup and +0.160 ns hold (fast) in the base revision, +20.29 ns and +0.160 ns in the
+ECO revision. The static IR drop reads 0.180% against 0.050% in release 1.0, on the same grid
+and feed points; it stays far inside the 3% limit, and we did not look into the change.
+
+Release bars
+------------
+
+In the same clone, with the new record in place, ``signoff run --release`` ran on each
+configuration in turn:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS titlis_lac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS titlis_lac_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+A release of over 10,000 cells leaves the kit's extra DRC rules out, as in release 1.0.
+
+Extra DRC rules
+---------------
+
+``signoff/titlis_lac_drc.toml`` ran the kit's DRC with its extra rules once on each revision's
+final GDS, from copies of the working checkout's final DEF and GDS, whose DEFs are byte for byte
+those of the fresh clone:
+
+.. code-block:: text
+
+   titlis_lac      PASS  drc          3 of 3 items passed, 5350 s
+   titlis_lac_eco  PASS  drc          3 of 3 items passed, 5277 s
+
+Both notes of release 1.0 stand: the SRAMs are black boxes, and density was not checked. A run
+on the first ECO layout of this rebuild was stopped once that layout failed the clock check.

@@ -2,7 +2,8 @@ Surviving mutants of the base testbench
 =======================================
 
 Sign-off's mutant check on the base RTL caught 26 of 30 general mutants and 17 of 20 in
-control logic, which meets both bars, but left seven survivors. We went through each one
+control logic, which meets both bars, but left seven survivors. The RTL of release 1.1 draws
+the same seven. We went through each one
 against the RTL and the specification, and answered it with a proof where it cannot change a
 port. The proofs are ``make mutant-proofs`` (outside CI), one case for each mutant in
 ``tests/mutants/``.
@@ -127,11 +128,13 @@ The numbers below are that run's.
 Proof runs
 ----------
 
-``make mutant-proofs CPUS=8-14`` passed in 160 s with the three new proofs. Each lemma is
-proved first, and each miter is then left without flops by signal correspondence under its
-constraints, so a combinational check closes it::
+``make mutant-proofs CPUS=9-13`` passed in 251 s at commit 69675eb, with the proof of mutant
+97 and the stale-offer case. Each lemma is proved first, and each miter is then left without
+flops by signal correspondence under its constraints, so a combinational check closes it::
 
-   bulk_out_address_enable lemma: PROVED      Networks are equivalent.  Time =    69.07 sec
+   bulk_in_ack_count lemma: PROVED            Property proved using interpolation.
+   bulk_in_ack_count: EQUIVALENT              Running CEC.  UNSATISFIABLE
+   bulk_out_address_enable lemma: PROVED      Networks are equivalent.  Time =    80.03 sec
    bulk_out_address_enable: EQUIVALENT        Running CEC.  UNSATISFIABLE
    ep0_in_count lemma: PROVED                 Property proved using interpolation.
    ep0_in_count: EQUIVALENT                   Running CEC.  UNSATISFIABLE
@@ -140,17 +143,21 @@ constraints, so a combinational check closes it::
    packer_block_keep: EQUIVALENT
    packer_header_clock: EQUIVALENT
    mutant_proof_observable: DIFFERENT
+   mutant_proof_stale_offer lemma: FALSE
 
-The lemma cases in ``tests/cases`` were run on their own::
+Mutant 99's lemma keeps its own copy of the new-header offer. After the link layer fix it was
+found false until the copy took ``link_up`` as well (commit 69675eb).
+
+The lemma cases in ``tests/cases`` were run on their own, again at commit 69675eb::
 
    mutant_proof_false_lemma lemma: FALSE       (asserted in frame 7, exit 2)
    mutant_proof_lemma_observable lemma: PROVED
    mutant_proof_lemma_observable: DIFFERENT    (exit 1)
 
-Before the lemmas, ``link_resend_on`` on all of ``usb_link`` timed out, and the first try
-at mutant 1's lemma with the link's receive side in front of ``bulk_out`` was undecided
-after 900 s of PDR. In the make run the lemmas took 1 s (``ep0_in_count``), 7 s
-(``link_resend_on``) and 69 s (``bulk_out_address_enable``). Every proof runs on ABC alone,
+Before the lemmas, ``link_resend_on`` on all of ``usb_link`` timed out, and the first try at
+mutant 1's lemma with the link's receive side in front of ``bulk_out`` was undecided after 900
+s of PDR. In the make run the lemmas took under 1 s (``bulk_in_ack_count``, ``ep0_in_count``),
+3 s (``link_resend_on``) and 80 s (``bulk_out_address_enable``). Every proof runs on ABC alone,
 and none covers a 64-bit sum.
 
 The link's receive rules

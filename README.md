@@ -15,14 +15,20 @@ by a functional ECO.
 
 ![Routed layout](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit eb1745d. A fresh clone of it with an empty build folder ran
-`make signoff`, which builds both revisions to GDS, runs the sign-off command on each, the
-project's own checks and the hand-off views; every part passed, and both revisions gave
-SIGNOFF PASS. The run record `runs/signoff.csv` was written by that run (`--record`), and
-`signoff run --release` passed on both configurations afterwards. The figures below are that
-run's; the run table is in `runs/README.rst`.
+Release 1.1 is commit 6ef97cd. Its RTL differs from release 1.0 (eb1745d) by one fix in the
+link layer: after `pipe_link_up` was low for a single cycle, a waiting header could go out
+ahead of the link advertisement. A proof written for a mutant of the testbench found it. The
+testbench now catches it, and the ECO stage puts its new flops only on strongly driven clock
+leaves. `runs/link_fix.rst` gives the defect, the fix and the runs. Both revisions were built
+again in the same outline. A fresh clone of 6ef97cd with an empty build folder ran `make signoff`,
+which builds both revisions to GDS, runs the sign-off command on each, the project's own
+checks and the hand-off views; every part passed, and both revisions gave SIGNOFF PASS. The
+run record `runs/signoff.csv` was written by that run (`--record`), and `signoff run
+--release` passed on both configurations afterwards. The figures below are that run's; the
+run table is in `runs/README.rst`. Later commits change only documents, run records, the
+pictures and a proof harness. Release 1.0 should not be used.
 
 ## Targets and results
 
@@ -30,45 +36,48 @@ Timing is extracted, with 5% OCV and the specification's uncertainties, in both 
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| Setup, slow corner | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.461 ns (func); +0.979 ns (shift) | +0.265 ns (func); +0.367 ns (shift) |
-| Hold, every corner | 50 ps uncertainty | +0.028 ns (fast) | +0.036 ns (fast) |
+| Setup, slow corner | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.499 ns (func); +0.937 ns (shift) | +0.460 ns (func); +0.937 ns (shift) |
+| Hold, every corner | 50 ps uncertainty | +0.064 ns (fast) | +0.064 ns (fast) |
 | Modes | `func` and `shift` (25 MHz) | both timed at slow, typical and fast | same |
 | Port budgets | 2.9 ns samples, 3.6 ns PIPE and trigger out, 4.0 ns controller; scan ports and `scan_en` a fifth of the shift period | met (`sdc`, `slack`) | met |
-| `scan_en` in shift | timed against both shift clocks | setup +22.65 ns, hold +0.142 ns (fast) | setup +22.66 ns, hold +0.139 ns (fast) |
-| Utilization | 52% routed | 52.4% (567,553 um2 of cells) | 52.4% (568,588 um2) |
+| `scan_en` in shift | timed against both shift clocks | setup +20.35 ns, hold +0.160 ns (fast) | setup +20.29 ns, hold +0.160 ns (fast) |
+| Utilization | 52% routed | 52.6% (571,899 um2 of cells) | 52.6% (572,997 um2) |
 | Outline | about 3.5:1, frozen at RTL freeze; die at most 2,640,000 um2 | die 3,009.12 x 876.96 um (2,638,878 um2), core 2,988.96 x 854.28 um | the same, and the same 212 pins |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; nothing on TopMetal2 | met |
-| Static IR drop | 3% per rail | 0.050% | 0.051% |
+| Static IR drop | 3% per rail | 0.180% | 0.180% |
 | Clock skew and slew | (own check) 0.3 ns skew, 0.2 ns SRAM clock slew | met at every corner and mode | met |
 | Sustained stream | 3,300 Mb/s, no overrun | 3,300 Mb/s, 0 blocks lost | 3,300 Mb/s, 0 blocks lost |
 | Trigger latency | at most 6 sample cycles | 4 | 4 |
-| ECO size | at most 150 cells added, 300 moved | - | 133 added, 2 moved (64 removed, 10 resized) |
-| Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,089 cells at six stages | 21,182 cells |
+| ECO size | at most 150 cells added, 300 moved | - | 138 added, 3 moved (65 removed, 10 resized) |
+| Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,095 cells at six stages | 21,155 cells |
 | Scan | full scan | 4,949 flops in eight chains | 4,957 flops, chains within two flops |
-| Power | (no limit) | 28.2 mW on the workload | 28.3 mW |
+| Power | (no limit) | 28.7 mW on the workload | 28.8 mW |
 
 ## Status
 
-Closed: both revisions sign off from a clean checkout; the kit's extra DRC rules pass on the
-base revision's GDS; the ECO is within its cell targets and equivalent to the patched RTL;
-the hand-off views of both revisions are built by `make views-all`.
+Closed: both revisions sign off from a clean checkout of release 1.1; the kit's extra DRC rules
+pass on both GDS; the ECO is within its cell targets and equivalent to the patched RTL; the
+hand-off views of both revisions are built by `make views-all`. The link layer defect found
+after release 1.0 is fixed, and the testbench now fails the old link layer
+(`runs/link_fix.rst`). The bench ends with a non-zero exit status after a failed run.
 
 Open points, each with its reason:
 
-- The design comes out at 21,089 cells, about two thirds of the 31,000-cell estimate, with
+- The design comes out at 21,095 cells, about two thirds of the 31,000-cell estimate, with
   the trigger at its largest stage count. Nothing was added to reach the estimate.
-- Of the seven mutant survivors of the base bench, five are proved to change no port of their
+- Of the seven mutant survivors of the base bench, six are proved to change no port of their
   unit (`make mutant-proofs`, `runs/mutants.rst`); the proof of mutant 1 assumes four rules of
   the link's receive side from the interface specification rather than proving them. Mutant
-  97 survived two directed attempts, and mutant 4 changes only an order that the interface
-  leaves free; neither has a test that catches it.
+  4 is observable at the PIPE, where it moves the decision after an NRDY or ERDY by a cycle;
+  the interface leaves that cycle free, so no test from the specification catches it. Sign-off
+  still counts all seven as survivors, since its own draw and bench are unchanged by proofs.
 - In the ECO revision's bench, a STOP in the exact opening cycle of a dropped block, or of the
   first block after a gap, is not aimed at (review row A3 in `doc/design_review.rst`). The two
   mutants of the ECO logic that the review asked for are caught (`runs/eco_mutants.rst`).
-- The bench exits with status 0 after a failed run; sign-off and the records take its verdict
-  from the `BENCH PASS` or `BENCH FAIL` line it prints.
-- The kit's extra DRC rules were run on the base revision's GDS only; density is not
-  checked.
+- The new single-cycle link drops in `test=link` fail the old link layer at two of their
+  sixteen offsets, with seed 1; other seeds were not run by hand.
+- Density rules are not checked. The kit's extra DRC rules are run by hand outside `make
+  signoff`, which keeps the command's default of leaving them out at this size.
 - The static IR drop assumes the chip's TopMetal2 straps at the pitch and offsets that
   `doc/integration.rst` states.
 - A gap of 2^24 cycles in `sample_valid`, and a whole block at the largest decimation ratio,
@@ -99,7 +108,7 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `titlis_lac` (base revision, frozen) |
+| `rtl/` | SystemVerilog, one module per file, top `titlis_lac` (base revision, frozen but for the fix in `runs/link_fix.rst`) |
 | `tb/`, `model/` | the self-checking testbench and its reference model |
 | `eco/` | the ECO revision's RTL and bench patches, its design file, and the ECO stage's scripts |
 | `constraints/` | the SDC for the `func` and `shift` modes |
@@ -110,4 +119,4 @@ The test command is `make ci` (run by `.ci/run`).
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 | `tools/` | everything that names the implementation tools |
-| `tests/` | the own checks' harnesses and, in `tests/cases/`, the inputs they are run on |
+| `tests/` | the own checks' harnesses, the mutant proofs (`tests/mutants/`, `tests/open/`) and, in `tests/cases/`, the inputs they are run on |
