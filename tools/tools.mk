@@ -6,6 +6,11 @@ SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	$(PIN) gatesyn tools/gatesyn/synth.tcl > $(1)/synth.log 2>&1 \
 	|| (tail -40 $(1)/synth.log; false)
 
+# SPARE CELL MAPPING
+# gatesyn maps the ECO's logic cone onto the spare types with tools/gatesyn/remap.tcl, which
+# reads the cone, the types and its output from the environment that scripts/eco_remap.py sets.
+REMAP_SYNTHESIZE = $(PIN) gatesyn tools/gatesyn/remap.tcl
+
 # PLACE AND ROUTE
 # laypnr takes the place of openroad in the stock flow.
 LAYOUT_EXE = /usr/local/bin/laypnr
@@ -20,5 +25,6 @@ SIMULATE = tools/poppy/sim.sh
 # FILES AND COMMANDS
 # Stamps and the CI's tool check name these through the variables alone.
 SYNTH_INPUTS = tools/gatesyn/synth.tcl
+REMAP_INPUTS = tools/gatesyn/remap.tcl
 EQUIVALENCE_INPUTS = tools/eqcheck/run.sh
 TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
