@@ -471,3 +471,65 @@ Q5).
      - It is not. The lost-block counter clocks in every cycle of a
        capture and joins free leaves.
      - The specification, ECO revision.
+
+Spare pool plan review
+======================
+
+The plan of release 1.3 (*Titlis-LAC specification*, sections ECO
+readiness and ECO revision) was reviewed before the pool was built. The
+review found four serious faults, each fixed in the plan as it now
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 31 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A pool counted from the patch's mapped logic alone cannot close
+       timing. On release 1.2's base the patch needed a buffer and 12
+       resized cells after its 146, and release 1.1's best trial read
+       -0.898 ns at slow before repair.
+     - high
+     - The pool is counted from a trial ECO on a base with a draft pool,
+       repaired only by swaps to stronger spares and by spare buffers and
+       delay cells, with stronger drives in the write kits.
+     - Trial ECOs with ``make eco-gds ECO_VARIANT=metal``, slack before
+       and after and spares used by band in the run record *Release 1.3*.
+   * - S2
+     - "Nearest free spare of its type" drops the band rule. A
+       ``capture_ctrl`` gate can find its nearest spare across the lower
+       SRAM row, and release 1.1's trial with gates out of their band read
+       -16.5 ns and needed 105 buffers.
+     - high
+     - Each gate takes a spare only in the band of the registers that its
+       logic ends at. The metal-only stage stops when a band runs out of a
+       type.
+     - ``make eco-spare-cases``: the channel band's ``a22oi_1`` spares
+       held back, the metal-only stage must stop naming that band and
+       type.
+   * - S3
+     - The fallback, the all-layer ECO on the new base, would be built
+       last, so no passing ECO revision would exist while the metal-only
+       build is tried. The pool also takes the free sites beside the write
+       logic, so that ECO's cells land farther away.
+     - high
+     - The ECO revision wires free spares of each cell's type within 60 um
+       before it adds a cell, and is built and signed off first.
+     - ``make signoff-eco`` on the base with the pool, with its added and
+       moved counts in the run record *Release 1.3*.
+   * - S4
+     - Spare flops are registers that the RTL lacks, and in the ECO the
+       counter's registers are spares under pool names.
+     - high
+     - The ECO stage writes a map from each used spare flop to its
+       register. The equivalence job renames by it and sets the unused
+       spares aside after a structural check of their tied inputs. The
+       layout keeps the spare names, and the clock-tree exception for
+       ``u_ring_write.lost_blocks*`` is gone.
+     - ``make eco-equiv`` with the map, and ``make eco-spare-map-cases``,
+       where a map with two registers swapped must fail.

@@ -1142,11 +1142,7 @@ that the change stays beside the macros:
   zero source.
 - The ECO adds a saturating 8-bit lost-block counter. The packer's
   ``block_keep`` register already tells whether the open block is written,
-  so no separate dropping flag is needed. The new flops join an ungated
-  sample-clock leaf, because the counter must clock in every cycle of a
-  capture and also in the cycle of ``capture_start``, and the scan chain
-  that serves ``ring_write``. The leaf is named in the ECO plan and checked
-  in the base netlist.
+  so no separate dropping flag is needed.
 - The write enables and the ring pointers already follow the packer's keep
   mark, so the ECO leaves them as they are and changes the slot step, the
   end of capture and the spare byte's source (see ECO revision).
@@ -1154,6 +1150,158 @@ that the change stays beside the macros:
 The target is at most 150 added and 300 moved cells, with the macros, clock
 tree and power grid frozen. The ECO is proved equivalent to the patched RTL
 and signed off again in the same outline and pin map.
+
+Spare cells
+-----------
+
+From release 1.3 the base revision carries a pool of spare cells, so that
+a change found after the base layers are made can be wired in metal and
+via layers alone. ``flow/spares.tcl`` builds the pool after global
+placement and before the scan chains are stitched and the clock trees are
+built. It finds its places by query and names no coordinate.
+
+- A general cluster stands at the mean place of the registers of each band
+  and slice (the bands and eight slices of Clock structure) that holds at
+  least 16 registers.
+- Write clusters stand beside the registers that decide what happens to a
+  block. These are ``u_capture_ctrl.valid_pairs*`` (two clusters),
+  ``u_capture_ctrl.state*`` (one), ``u_packer.open_slot*`` (one),
+  ``u_ring_write.g_bus*.bus_data*`` (four) and
+  ``u_ring_write.commit_pointer*`` (one). A group with several clusters is
+  split along the long axis into equal parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Type
+     - General
+     - Write
+     - Use
+   * - ``inv_1``, ``nand2_1``, ``nor2_1``, ``nand3_1``, ``nor3_1``,
+       ``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``mux2_1``, ``xor2_1``
+     - 16
+     - 32
+     - Logic of a change, mapped onto these ten types alone
+   * - ``inv_4``, ``nand2_2``, ``nor2_2``, ``a21oi_2``
+     - 0
+     - 4
+     - Swaps for a weak gate on a slow path
+   * - ``buf_4``, ``buf_8``
+     - 1
+     - 4
+     - Buffers on long nets
+   * - ``dlygate4sd3_1``
+     - 1
+     - 2
+     - Hold repair
+   * - ``sdfrbpq_1``
+     - 1
+     - 3
+     - Registers of a change, sample clock
+
+The write kit's mix follows the trial ECO below, at about twice the cells
+of each type that the trial's gates took. Every input of a spare gate is
+tied low, at most six pins on one ``tielo``, which leaves room under the
+fanout limit of eight for the gates that a change frees. Spare gates and
+tie cells are ``dont_touch``, so repair leaves them alone. Their outputs
+stay open, and they get no antenna diode, since an open output and a short
+tie net carry no antenna charge.
+
+Spare flops are placed with their cluster and left free, because the tree
+builder stops on a ``dont_touch`` sink. Each takes its domain's clock port
+(``pipe_clk`` in the north band, ``sample_clk`` elsewhere), the reset net
+that most free flops of that domain use, and ``scan_en``. The clock tree
+then treats them as sinks like any other, on the leaves of at most eight
+registers, and the scan stitch puts them on the chains of their domain.
+Their D input is tied low, so in functional mode they hold zero after one
+clock.
+
+On release 1.3's base layout the pool holds 810 gates, 51 flops and 312
+tie cells in 33 clusters, 11,208 um2 or 0.44% of the core. The routed
+utilization check allows 54%, about 39,000 um2 above release 1.2's
+layout.
+
+Trial ECO
+---------
+
+The pool was counted from trial ECOs in metal alone on base layouts with
+a draft pool, run by ``make eco-gds ECO_VARIANT=metal``. The overrun patch
+maps onto the ten logic types as 151 gates and the eight counter flops.
+On the draft pool (one 21-cell cluster a slice and 42-cell clusters beside
+the write units' registers, 1,040 gates) the gates' first places fell 7 in
+channel slice 0, 57 in channel slice 1, 19 in channel slice 2, 63 in
+south slice 2 and 13 in south slice 3, and the nearest free spares lay a
+median 58 um and at most 724 um from them. The worst setup slack was
+-11.4 ns at the slow corner before repair. The trials that followed are
+given in the run record *Release 1.3*. The pool above is the last of
+them.
+
+ECO stage
+---------
+
+The ECO stage (``eco/apply.tcl``) starts from the base revision's final
+database and the edits that ``scripts/eco_diff.py`` finds between the base
+netlist and the patched RTL's netlist. Spares are found by name
+(``spare_*``) and taken as free only if every data input is on a tie net
+and no output is read. ``ECO_SPARES`` selects one of three ways.
+
+- ``only`` (``make eco-gds ECO_VARIANT=metal``) builds the change in metal
+  alone. The edits are first mapped onto the ten logic types
+  (``scripts/eco_remap.py``), and the mapping is checked against the edits
+  with random vectors.
+- ``first`` (the ECO revision) wires a free spare of the cell's type where
+  one stands within 60 um of the cell's first place, and adds the rest.
+- ``none`` adds every cell, as in release 1.2.
+
+The assignment works in this order.
+
+1. Each cell's band is that of the registers its logic ends at, passed
+   back through the new cells. A gate of ``capture_ctrl`` therefore never
+   takes a spare across the lower SRAM row, which blocks Metal1 to Metal4.
+2. Each register takes the nearest free spare flop in its band whose clock
+   traces back to ``sample_clk`` through buffers alone and whose reset net
+   is one of the register's reset nets. The spare keeps its leaf, scan
+   enable and chain link, and its output net takes the register's loads.
+3. In metal-only mode the changed inputs are moved first, and gates whose
+   outputs then reach nothing are disconnected, their inputs tied to the
+   nearest tie net with room, and added to the free spares. Nets that the
+   edits name as sources stay alive until the new gates are wired.
+4. Each gate takes the nearest free spare of its type in its band, the
+   scarcest types first. Then each gate moves to the free spare of its
+   type nearest the mean of what it connects to, its loads weighed four
+   times, until no gate moves. Where a band has no free spare of a type
+   left, the metal-only stage stops with the band and type named.
+
+Timing is repaired by wiring alone in metal-only mode
+(``eco/spare_timing.tcl``). In each of up to four rounds the routed wires
+are extracted, every path within 0.15 ns of failing setup at the slow
+corner has its slowest ECO stage fixed, and every register input that
+misses hold at the fast corner gets a spare delay cell. A weak gate hands
+its function to a free spare of a larger drive within 40 um. Failing
+that, a net that spans more than 80 um gets a spare buffer within 60 um of
+its driver. The changed nets are routed again after each round, and fast
+hold is read again on the new wires. In the ECO revision repair may add
+and size cells, as in release 1.2.
+
+Layers and checks
+-----------------
+
+A metal-only change may touch Metal1 to Metal5 and Via1 to Via4. Metal1
+is needed because the spares' pins and tie wiring are on it. TopVia1,
+TopMetal1, the grid, every cell and the fill stay as they are. The
+metal-only build's sign-off configuration keeps ``base_layers`` with these
+layers in ``[frozen]``, besides ports, pins, pin order, outline and clock
+tree, and counts 0 cells added and 0 moved.
+
+The equivalence job sets the unused spares aside after a structural check
+of their tied inputs and open outputs, and renames each spare flop that
+the ECO used to its register by the map that the ECO stage writes
+(``spare_map.txt``). A map with two registers swapped must fail it.
+Sign-off's own equivalence pairs registers by itself and sees the unused
+spares as logic that drives nothing. The clock-tree part of ``[frozen]``
+needs no exception for the counter's flops, because they are sinks of the
+base tree already.
 
 RTL freeze
 ==========
@@ -1383,6 +1531,11 @@ block times after the trigger's update.
 
 Clock leaf and scan chain
 -------------------------
+
+From release 1.3 the counter's flops are spare flops of the base layout
+(ECO readiness, Spare cells), which are sinks of its tree and links of
+its chains already, so the ECO changes neither. The rest of this section
+describes releases 1.0 to 1.2, where the flops were added.
 
 In the RTL the pointer registers of ``ring_write`` are on the free-running
 ``clk`` with no clock gate. Leaf names change from build to build, so the
