@@ -13,4 +13,5 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
