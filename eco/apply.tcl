@@ -10,57 +10,7 @@ set reports $::env(REPORTS_DIR)/eco_apply
 file mkdir $reports
 set units [$block getDefUnits]
 
-# NAMES
-# Names read from the netlist carry brackets bare, and the database escapes those that are not
-# bus bits.
-proc find_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
-    return $net
-}
-
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} $name]] }
-    return $inst
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc driver_place {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [centre [$iterm getInst]] }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return ""
-}
-
-proc driver_strength {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {_(\d+)$} [[[$iterm getInst] getMaster] getName] -> size]} {
-            return $size
-        }
-    }
-    return 0
-}
-
-proc load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr count }
-    }
-    return $count
-}
-
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
+source [file join [file dirname [info script]] spare_procs.tcl]
 
 # EDITS
 # The edit file lists the new nets and cells, each pin of a new cell, and each input of an
@@ -77,8 +27,17 @@ proc eco_sink {inst pin kind nets} { lappend ::sinks [list $inst $pin $kind $net
 source $::env(ECO_EDITS)
 puts "ECO: [llength $new_cells] cells, [llength $new_nets] nets and [llength $sinks] moved inputs to apply"
 
-# The router records the changes from here on.
-remove_fillers
+# SPARES
+# ECO_SPARES selects how cells are found. "none" adds every cell, "first" wires a free spare
+# of the cell's type in its band where one stands within ECO_SPARE_REACH um and adds the rest,
+# and "only" wires spares and the gates that the change leaves unused, and stops where a band
+# has run out of a type, so that the base layers stay as they are.
+set spare_mode $::env(ECO_SPARES)
+if {$spare_mode ni {none first only}} { error "ECO: ECO_SPARES is '$spare_mode'" }
+set spare_reach [expr {[info exists ::env(ECO_SPARE_REACH)] ? $::env(ECO_SPARE_REACH) * $units : 1e30}]
+
+# The router records the changes from here on. Fill stays where no cell is added.
+if {$spare_mode ne "only"} { remove_fillers }
 global_route -start_incremental
 
 set touched [dict create]
@@ -88,18 +47,27 @@ foreach name $new_nets {
 }
 set added [dict create]
 set added_in_database [dict create]
+set masters [dict create]
 set registers {}
 foreach item $new_cells {
     lassign $item name master_name role
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "ECO: no cell $master_name" }
     if {[find_inst $name] ne "NULL"} { error "ECO: instance $name already exists" }
-    # A register keeps its netlist name, brackets escaped as the database writes them for the
-    # base revision's registers, so that parasitics and timing find its pins by the same name.
-    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
-    dict set added $name $inst
-    dict set added_in_database [$inst getName] 1
+    dict set masters $name $master
     if {$role eq "register"} { lappend registers $name }
+}
+
+# A register keeps its netlist name, brackets escaped as the database writes them for the
+# base revision's registers, so that parasitics and timing find its pins by the same name.
+proc add_cell {name} {
+    set inst [odb::dbInst_create $::block [dict get $::masters $name] [string map {[ \\[ ] \\]} $name]]
+    dict set ::added $name $inst
+    dict set ::added_in_database [$inst getName] 1
+    return $inst
+}
+if {$spare_mode eq "none"} {
+    foreach item $new_cells { add_cell [lindex $item 0] }
 }
 
 # FIRST PLACES
@@ -184,7 +152,7 @@ dict for {name pins} $cell_pins {
             set place [driver_place [find_net [lindex $nets 0]]]
             if {$place ne ""} { lappend points $place }
         } elseif {$kind eq "new"} {
-            set mterm [[[dict get $added $name] getMaster] findMTerm $pin]
+            set mterm [[dict get $masters $name] findMTerm $pin]
             if {[$mterm getIoType] eq "OUTPUT"} {
                 dict set drivers [lindex $nets 0] $name
             } else {
@@ -241,14 +209,6 @@ foreach item $new_cells {
     if {![llength $points]} { set points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] $middle]] }
     dict set position $name [in_band [mean $points] [dict get $home $name]]
 }
-# CLOCK LEAVES
-# New flops join the leaves of the free-running sample clock that clock the named registers,
-# nearest first, up to eight sinks a leaf. Each flop stands beside its leaf's driver, as the
-# registers on that leaf do, so that the leaf keeps its short wires and sharp edges. Only
-# leaves driven at strength 4 or more take them: the tree sizes a weaker leaf driver for the
-# few sinks it has, and seven new flops on a buf_1 leaf broke the clock slew limit.
-# The leaves are traced back to the clock port through buffers and inverters alone, so that no
-# clock gate can stop the new flops.
 proc ungated {net port} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -269,6 +229,134 @@ proc ungated {net port} {
     return 0
 }
 
+# Each cell not yet fixed moves to the mean of its neighbours, forty times over.
+set leaf_of [dict create]
+set fixed [dict create]
+proc settle {} {
+    uplevel #0 {
+        for {set round 0} {$round < 40} {incr round} {
+            foreach item $new_cells {
+                set name [lindex $item 0]
+                if {[dict exists $leaf_of $name] || [dict exists $fixed $name]} continue
+                set points {}
+                foreach pinitem [dict get $cell_pins $name] {
+                    lassign $pinitem pin kind nets
+                    if {$kind ne "new"} continue
+                    set net [lindex $nets 0]
+                    if {[dict exists $drivers $net] && [dict get $drivers $net] ne $name} {
+                        lappend points [dict get $position [dict get $drivers $net]]
+                        continue
+                    }
+                    # The cell's own output: its loads weigh four times its drivers, so that gates sit
+                    # by what they drive and the long wires of a cone start at its stronger end.
+                    set loads {}
+                    if {[dict exists $anchors $net]} { lappend loads {*}[dict get $anchors $net] }
+                    if {[dict exists $readers $net]} {
+                        foreach reader [dict get $readers $net] {
+                            if {$reader ne $name} { lappend loads [dict get $position $reader] }
+                        }
+                    }
+                    foreach point $loads { lappend points $point $point $point $point }
+                }
+                if {![llength $points]} { set points [dict get $far $name] }
+                if {[llength $points]} { dict set position $name [in_band [mean $points] [dict get $home $name]] }
+            }
+        }
+    }
+}
+settle
+
+# SPARE FLOPS
+# A register takes the nearest free spare flop of its type in its band, however far, whose
+# clock comes from the port through buffers alone and whose reset is one of the register's
+# reset nets. The
+# spare keeps its clock leaf, scan enable and chain link, and its output net takes the
+# register's loads, so that neither the tree nor the chains change.
+# Spares held back by ECO_SPARE_WITHHOLD (band:cell pairs) count as used, which is how a band
+# that has run out of a type is tested.
+set withheld {}
+if {[info exists ::env(ECO_SPARE_WITHHOLD)]} { set withheld $::env(ECO_SPARE_WITHHOLD) }
+proc candidates {master_name band} {
+    set found {}
+    foreach inst [dict get $::free $master_name] {
+        if {[dict exists $::used [$inst getName]]} continue
+        set here [band_of [centre $inst]]
+        if {$here ne $band || "$here:$master_name" in $::withheld} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+proc nearest_spare {found place} {
+    set best ""
+    set best_cost 1e30
+    foreach inst $found {
+        set cost [distance [centre $inst] $place]
+        if {$cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    list $best $best_cost
+}
+
+set used [dict create]
+set spare_of [dict create]
+set free [dict create]
+foreach master_name [lsort -unique [lmap item $new_cells { lindex $item 1 }]] { dict set free $master_name {} }
+if {$spare_mode ne "none"} {
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]] && [dict exists $free $master_name] && [is_free $inst]} {
+            dict lappend free $master_name $inst
+        }
+    }
+    set map [open $::env(RESULTS_DIR)/spare_map.txt w]
+    foreach name [lsort $registers] {
+        set resets {}
+        set q_net ""
+        foreach item [dict get $cell_pins $name] {
+            lassign $item pin kind nets
+            if {$pin eq "RESET_B"} { set resets $nets }
+            if {$pin eq "Q"} { set q_net [lindex $nets 0] }
+        }
+        set found {}
+        foreach inst [candidates [[dict get $masters $name] getName] [dict get $home $name]] {
+            if {![ungated [[$inst findITerm CLK] getNet] $::env(ECO_CLOCK_PORT)]} continue
+            if {[[[$inst findITerm RESET_B] getNet] getName] ni $resets} continue
+            lappend found $inst
+        }
+        lassign [nearest_spare $found [dict get $position $name]] inst cost
+        if {$inst eq ""} {
+            if {$spare_mode eq "only"} { error "ECO: the [dict get $home $name] band has no free spare flop left for $name" }
+            continue
+        }
+        dict set used [$inst getName] 1
+        dict set spare_of $name $inst
+        dict set added $name $inst
+        dict set fixed $name 1
+        dict set position $name [centre $inst]
+        set chain_net [[$inst findITerm Q] getNet]
+        odb::dbNet_destroy [dict get $touched $q_net]
+        dict set touched $q_net $chain_net
+        puts $map "[$inst getName] $name"
+    }
+    close $map
+    set registers [lmap name $registers {expr {[dict exists $spare_of $name] ? [continue] : $name}}]
+    puts "ECO: [dict size $spare_of] registers on spare flops"
+}
+if {$spare_mode ne "none"} {
+    foreach name $registers { add_cell $name }
+}
+
+# CLOCK LEAVES
+# New flops join the leaves of the free-running sample clock that clock the named registers,
+# nearest first, up to eight sinks a leaf. Each flop stands beside its leaf's driver, as the
+# registers on that leaf do, so that the leaf keeps its short wires and sharp edges. Only
+# leaves driven at strength 4 or more take them: the tree sizes a weaker leaf driver for the
+# few sinks it has, and seven new flops on a buf_1 leaf broke the clock slew limit.
+# The leaves are traced back to the clock port through buffers and inverters alone, so that no
+# clock gate can stop the new flops.
 set leaves [dict create]
 foreach inst [$block getInsts] {
     set match 0
@@ -306,34 +394,7 @@ foreach name [lsort $registers] {
     dict set position $name [in_band [driver_place $best] [dict get $home $name]]
 }
 
-for {set round 0} {$round < 40} {incr round} {
-    foreach item $new_cells {
-        set name [lindex $item 0]
-        if {[dict exists $leaf_of $name]} continue
-        set points {}
-        foreach pinitem [dict get $cell_pins $name] {
-            lassign $pinitem pin kind nets
-            if {$kind ne "new"} continue
-            set net [lindex $nets 0]
-            if {[dict exists $drivers $net] && [dict get $drivers $net] ne $name} {
-                lappend points [dict get $position [dict get $drivers $net]]
-                continue
-            }
-            # The cell's own output: its loads weigh four times its drivers, so that gates sit
-            # by what they drive and the long wires of a cone start at its stronger end.
-            set loads {}
-            if {[dict exists $anchors $net]} { lappend loads {*}[dict get $anchors $net] }
-            if {[dict exists $readers $net]} {
-                foreach reader [dict get $readers $net] {
-                    if {$reader ne $name} { lappend loads [dict get $position $reader] }
-                }
-            }
-            foreach point $loads { lappend points $point $point $point $point }
-        }
-        if {![llength $points]} { set points [dict get $far $name] }
-        if {[llength $points]} { dict set position $name [in_band [mean $points] [dict get $home $name]] }
-    }
-}
+settle
 set homes [open $reports/bands.txt w]
 dict for {name band} $home { puts $homes "$name $band" }
 close $homes
@@ -375,22 +436,6 @@ proc nearest_net {nets place} {
 }
 
 set rewired [open $reports/connections.txt w]
-dict for {name pins} $cell_pins {
-    set inst [dict get $added $name]
-    set place [dict get $position $name]
-    foreach item $pins {
-        lassign $item pin kind nets
-        if {$kind eq "clock"} continue
-        if {$kind eq "new"} {
-            set net [dict get $touched [lindex $nets 0]]
-        } else {
-            set net [nearest_net $nets $place]
-            dict set touched [$net getName] $net
-        }
-        [$inst findITerm $pin] connect $net
-        puts $rewired "$name/$pin [$net getName]"
-    }
-}
 foreach item $sinks {
     lassign $item inst_name pin kind nets
     set inst [find_inst $inst_name]
@@ -408,6 +453,228 @@ foreach item $sinks {
     $iterm connect $net
     dict set touched [$net getName] $net
     puts $rewired "[$inst getName]/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] -> [$net getName]"
+}
+
+# DEAD LOGIC
+# Gates whose outputs reach nothing after the rewiring are taken out, repeatedly, since each
+# can leave its drivers without loads. Registers, macros, dont_touch cells, physical cells
+# and free spares stay. Where the base layers are kept, a dead gate stays in place with its
+# output left open and its inputs on the nearest tie net with room under the fanout limit of
+# eight, and becomes a spare itself. The nets that the edits name as sources are kept alive
+# until the new gates have been wired.
+set tie_nets {}
+foreach net [$block getNets] {
+    if {[string match spare_*_low_* [$net getName]] && [is_tie $net]} { lappend tie_nets $net }
+}
+
+proc tie_near {place} {
+    set best ""
+    set best_cost 1e30
+    foreach net $::tie_nets {
+        if {[load_count $net] >= 8} continue
+        set cost [net_distance $net $place]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "ECO: no tie net has room left" }
+    return $best
+}
+
+set sources [dict create]
+foreach item [concat {*}[dict values $cell_pins]] {
+    lassign $item pin kind nets
+    if {$kind eq "old"} { foreach name $nets { dict set sources $name 1 } }
+}
+
+set removed [open $reports/removed_cells.txt w]
+set freed {}
+proc sweep_dead {protected} {
+    set count 0
+    while {1} {
+        set dead {}
+        foreach inst [$::block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} continue
+            if {[dict exists $::added_in_database [$inst getName]] || [dict exists $::used [$inst getName]]} continue
+            if {[is_free $inst]} continue
+            set outputs 0
+            set used 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0} { set used 1 }
+                if {$protected && [dict exists $::sources [$net getName]]} { set used 1 }
+            }
+            if {$outputs > 0 && !$used} { lappend dead $inst }
+        }
+        if {![llength $dead]} break
+        foreach inst $dead {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+            }
+            puts $::removed "[$inst getName] [[$inst getMaster] getName]"
+            incr count
+            if {$::spare_mode eq "only"} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    $iterm disconnect
+                    if {[$iterm isInputSignal]} {
+                        set tie [tie_near [centre $inst]]
+                        $iterm connect $tie
+                        dict set ::touched [$tie getName] $tie
+                    }
+                }
+                lappend ::freed $inst
+            } else {
+                odb::dbInst_destroy $inst
+            }
+            foreach net $nets {
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    dict unset ::touched [$net getName]
+                    odb::dbNet_destroy $net
+                } else {
+                    dict set ::touched [$net getName] $net
+                }
+            }
+        }
+    }
+    return $count
+}
+
+set removed_count 0
+if {$spare_mode eq "only"} {
+    set removed_count [sweep_dead 1]
+    foreach inst $freed {
+        set master_name [[$inst getMaster] getName]
+        if {[dict exists $free $master_name]} { dict lappend free $master_name $inst }
+    }
+    puts "ECO: $removed_count gates left unused by the change join the spares"
+}
+
+# SPARE GATES
+# Each gate takes the nearest free spare of its type in its band, the scarcest types first.
+# Where the base layers are kept, a band without a free spare of a type stops the stage.
+# The first places, by type and band, from which the pool is counted
+set demand [open $reports/first_places.txt w]
+foreach item $new_cells {
+    lassign $item name master_name role
+    lassign [dict get $position $name] x y
+    puts $demand [format "%s %s %s %.1f %.1f" $name $master_name [dict get $home $name] \
+        [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+close $demand
+
+if {$spare_mode ne "none"} {
+    set order {}
+    foreach item $new_cells {
+        lassign $item name master_name role
+        if {$role eq "register"} continue
+        lappend order [list $name [llength [candidates $master_name [dict get $home $name]]]]
+    }
+    set wired 0
+    foreach entry [lsort -integer -index 1 $order] {
+        set name [lindex $entry 0]
+        set master_name [[dict get $masters $name] getName]
+        set band [dict get $home $name]
+        lassign [nearest_spare [candidates $master_name $band] [dict get $position $name]] inst cost
+        if {$inst eq "" || $spare_mode eq "first" && $cost > $spare_reach} {
+            if {$spare_mode eq "only"} { error "ECO: the $band band has no free $master_name left for $name" }
+            add_cell $name
+            continue
+        }
+        $inst setDoNotTouch 0
+        dict set used [$inst getName] 1
+        dict set added $name $inst
+        dict set fixed $name 1
+        dict set position $name [centre $inst]
+        incr wired
+        puts $rewired [format "%s on spare %s (%.1f um from its first place)" $name [$inst getName] \
+            [expr {double($cost) / $units}]]
+    }
+    puts "ECO: $wired gates on spares, [expr {[llength $order] - $wired}] added"
+
+    # REFINEMENT
+    # Each gate on a spare then moves to the free spare of its type nearest the mean of what it
+    # now connects to, its loads weighed four times, until no gate moves. Sources on existing
+    # nets count at their drivers.
+    for {set round 0} {$round < 8} {incr round} {
+        set moved 0
+        foreach entry $order {
+            set name [lindex $entry 0]
+            if {![dict exists $added $name] || [dict exists $added_in_database [[dict get $added $name] getName]]} continue
+            set current [dict get $added $name]
+            set points [dict get $far $name]
+            foreach pinitem [dict get $cell_pins $name] {
+                lassign $pinitem pin kind nets
+                if {$kind ne "new"} continue
+                set net [lindex $nets 0]
+                if {[dict exists $drivers $net] && [dict get $drivers $net] ne $name} {
+                    lappend points [dict get $position [dict get $drivers $net]]
+                    continue
+                }
+                set loads {}
+                if {[dict exists $anchors $net]} { lappend loads {*}[dict get $anchors $net] }
+                if {[dict exists $readers $net]} {
+                    foreach reader [dict get $readers $net] {
+                        if {$reader ne $name} { lappend loads [dict get $position $reader] }
+                    }
+                }
+                foreach point $loads { lappend points $point $point $point $point }
+            }
+            if {![llength $points]} continue
+            set target [in_band [mean $points] [dict get $home $name]]
+            lassign [nearest_spare [candidates [[$current getMaster] getName] [dict get $home $name]] $target] inst cost
+            if {$inst eq "" || $cost >= [distance [centre $current] $target]} continue
+            dict unset used [$current getName]
+            $current setDoNotTouch 1
+            $inst setDoNotTouch 0
+            dict set used [$inst getName] 1
+            dict set added $name $inst
+            dict set position $name [centre $inst]
+            incr moved
+        }
+        puts "ECO: refinement round $round moved $moved gates"
+        if {!$moved} break
+    }
+    dict for {name inst} $added {
+        if {[dict exists $spare_of $name] || [dict exists $added_in_database [$inst getName]]} continue
+        puts $rewired [format "%s on spare %s at %.1f %.1f" $name [$inst getName] \
+            {*}[lmap value [centre $inst] { expr {double($value) / $units} }]]
+    }
+}
+
+# A spare's pin leaves its tie net for the new one. A pin already on one of the nets that it
+# should take keeps it.
+dict for {name pins} $cell_pins {
+    set inst [dict get $added $name]
+    set place [dict get $position $name]
+    foreach item $pins {
+        lassign $item pin kind nets
+        if {$kind eq "clock"} continue
+        set iterm [$inst findITerm $pin]
+        set current [$iterm getNet]
+        if {$kind eq "new"} {
+            set net [dict get $touched [lindex $nets 0]]
+            if {$current ne "NULL" && $current eq $net} continue
+        } else {
+            if {$current ne "NULL" && [$current getName] in $nets} continue
+            set net [nearest_net $nets $place]
+            dict set touched [$net getName] $net
+        }
+        if {$current ne "NULL"} {
+            $iterm disconnect
+            dict set touched [$current getName] $current
+        }
+        $iterm connect $net
+        puts $rewired "$name/$pin [$net getName]"
+    }
 }
 
 # NEW REGISTERS
@@ -574,81 +841,46 @@ foreach chain [lsort -integer [dict keys $order]] {
 }
 close $rewired
 
-# DEAD LOGIC
-# Gates whose outputs reach nothing after the rewiring are removed, repeatedly, since each
-# removal can leave its drivers without loads. Registers, macros, clock cells and physical
-# cells stay.
-set removed [open $reports/removed_cells.txt w]
-set removed_count 0
-while {1} {
-    set dead {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} continue
-        if {[dict exists $added_in_database [$inst getName]]} continue
-        set outputs 0
-        set used 0
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            incr outputs
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0} { set used 1 }
-        }
-        if {$outputs > 0 && !$used} { lappend dead $inst }
-    }
-    if {![llength $dead]} break
-    foreach inst $dead {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-        }
-        puts $removed "[$inst getName] [[$inst getMaster] getName]"
-        odb::dbInst_destroy $inst
-        incr removed_count
-        foreach net $nets {
-            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-                dict unset touched [$net getName]
-                odb::dbNet_destroy $net
-            } else {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-}
+# The final sweep, with every source free to go
+incr removed_count [sweep_dead 0]
 close $removed
-puts "ECO: $removed_count dead cells removed"
+puts "ECO: $removed_count dead cells [expr {$spare_mode eq "only" ? "left unused" : "removed"}]"
 
 # PLACEMENT
-# Only the new cells may move: every other cell is locked while they are legalized in the
-# gaps that the fill left.
+# Only the added cells may move: every other cell is locked while they are legalized in the
+# gaps that the fill left. Without added cells nothing is placed and the fill stays.
+set placed [dict create]
 dict for {name inst} $added {
-    lassign [dict get $position $name] x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
+    if {[dict exists $added_in_database [$inst getName]]} { dict set placed $name $inst }
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $added_in_database [$inst getName]]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+if {[dict size $placed]} {
+    if {$spare_mode eq "only"} { error "ECO: [dict size $placed] cells added where the base layers are kept" }
+    dict for {name inst} $placed {
+        lassign [dict get $position $name] x y
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
     }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $added_in_database [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set moves [open $reports/placed_cells.txt w]
+    dict for {name inst} $placed {
+        lassign [dict get $position $name] x y
+        lassign [$inst getLocation] px py
+        puts $moves [format "%s %s %.2f %.2f (%.1f um from its first place)" $name [[$inst getMaster] getName] \
+            [expr {double($px) / $units}] [expr {double($py) / $units}] \
+            [expr {(abs($px - $x) + abs($py - $y)) / double($units)}]]
+    }
+    close $moves
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-set moves [open $reports/placed_cells.txt w]
-dict for {name inst} $added {
-    lassign [dict get $position $name] x y
-    lassign [$inst getLocation] px py
-    puts $moves [format "%s %s %.2f %.2f (%.1f um from its first place)" $name [[$inst getMaster] getName] \
-        [expr {double($px) / $units}] [expr {double($py) / $units}] \
-        [expr {(abs($px - $x) + abs($py - $y)) / double($units)}]]
-}
-close $moves
-
-filler_placement $::env(FILL_CELLS)
+if {$spare_mode ne "only"} { filler_placement $::env(FILL_CELLS) }
 global_connect
 check_placement -verbose
 

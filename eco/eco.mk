@@ -64,37 +64,81 @@ $(ECO_BUILD)/edits.sum: $(ECO_SYNTH_NETLIST) $(FINAL_GDS) FORCE
 $(ECO_EDITS): $(ECO_BUILD)/edits.sum
 	$(PIN) python3 scripts/eco_diff.py --base $(FINAL_NETLIST) --new $(ECO_SYNTH_NETLIST) $(ECO_LIBERTY) \
 		--hold scan_en=0 --hold scan_mode=0 --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 \
-		--inserted-port scan_out --tcl $@ --report $(ECO_BUILD)/edits.txt
+		--inserted-port scan_out --spare 'spare_*' --tcl $@ --report $(ECO_BUILD)/edits.txt
+
+include eco/remap.mk
 
 # LAYOUT
 # The edits on the base revision's final database, then the timing ECO and the final stage of
-# the flow, as a flow variant of its own.
-ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
-ECO_RESULTS = $(PLACE_DIR)/results/ihp-sg13g2/$(TOP)/eco
+# the flow, as a flow variant of its own. The revision wires free spares of a cell's type within
+# reach first and adds the rest, on every layer. ECO_VARIANT=metal builds the same change in
+# metal alone, from the spare pool and the gates that the change leaves unused (specification,
+# ECO revision).
+ECO_VARIANT ?= fallback
+ifeq ($(ECO_VARIANT),metal)
+ECO_FLOW_VARIANT = eco_metal
+ECO_SPARES = only
+ECO_APPLIED_EDITS = $(ECO_SPARE_EDITS)
+ECO_TIMING = eco/spare_timing.tcl
+ECO_CONFIG = signoff/$(ECO_TOP)_metal.toml
+else
+ECO_FLOW_VARIANT = eco
+ECO_SPARES = first
+ECO_APPLIED_EDITS = $(ECO_EDITS)
+ECO_TIMING = eco/timing.tcl
+ECO_CONFIG = signoff/$(ECO_TOP).toml
+endif
+ECO_SPARE_REACH = 60
+ECO_APPLY_ENV = ECO_START_DB=$(abspath $(PLACE_RESULTS)/6_final.odb) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+	ECO_CLOCK_PORT=$(ECO_CLOCK_PORT) ECO_CLOCK_REGISTERS='$(ECO_CLOCK_REGISTERS)' ECO_SCAN_AFTER='$(ECO_SCAN_AFTER)' \
+	ECO_BASE_CHAINS=$(abspath $(SCAN_CHAINS)) ECO_SCAN_PEERS="$(ECO_SCAN_PEERS)"
+ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_FLOW_VARIANT)
+ECO_RESULTS = $(PLACE_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO_FLOW_VARIANT)
 ECO_ROUTED = $(ECO_RESULTS)/5_route.odb
 ECO_TIMED = $(ECO_RESULTS)/5_4_eco.odb
 ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
 ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+ECO_STAMPS = $(BUILD)/stamps/$(ECO_FLOW_VARIANT)
 eco-layout: $(ECO_TIMED)
 eco-gds: $(ECO_FINAL_GDS)
 
-$(BUILD)/stamps/eco-apply.sum: $(ECO_EDITS) FORCE
-	$(call stamp,$(ECO_EDITS) $(PLACE_RESULTS)/6_final.odb eco/apply.tcl eco/eco.mk flow/route.mk tools/tools.mk)
+$(ECO_STAMPS)-apply.sum: $(ECO_APPLIED_EDITS) FORCE
+	$(call stamp,$(ECO_APPLIED_EDITS) $(PLACE_RESULTS)/6_final.odb eco/apply.tcl eco/eco.mk flow/route.mk tools/tools.mk,$(ECO_VARIANT) $(ECO_SPARE_REACH) $(ECO_SPARE_WITHHOLD))
 
-$(ECO_ROUTED): $(BUILD)/stamps/eco-apply.sum
+$(ECO_ROUTED): $(ECO_STAMPS)-apply.sum
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(PLACE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	ECO_START_DB=$(abspath $(PLACE_RESULTS)/6_final.odb) ECO_EDITS=$(abspath $(ECO_EDITS)) \
-		ECO_CLOCK_PORT=$(ECO_CLOCK_PORT) ECO_CLOCK_REGISTERS='$(ECO_CLOCK_REGISTERS)' ECO_SCAN_AFTER='$(ECO_SCAN_AFTER)' \
-		ECO_BASE_CHAINS=$(abspath $(SCAN_CHAINS)) ECO_SCAN_PEERS="$(ECO_SCAN_PEERS)" \
+	$(ECO_APPLY_ENV) ECO_EDITS=$(abspath $(ECO_APPLIED_EDITS)) ECO_SPARES=$(ECO_SPARES) \
+		ECO_SPARE_WITHHOLD='$(ECO_SPARE_WITHHOLD)' \
 		$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/apply.tcl) RUN_LOG_NAME_STEM=5_eco_apply
 	test -f $@
 
-$(ECO_TIMED): $(ECO_ROUTED) eco/timing.tcl
+# A BAND WITHOUT A SPARE TYPE
+# With the channel band's a22oi_1 spares held back, the metal-only stage must stop and name
+# that band and type.
+ECO_CASE_VARIANT = eco_spare_case
+ECO_CASE_RESULTS = $(PLACE_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO_CASE_VARIANT)
+ECO_CASE_LOG = $(PLACE_DIR)/logs/ihp-sg13g2/$(TOP)/$(ECO_CASE_VARIANT)/5_eco_apply.log
+.PHONY: eco-spare-cases
+eco-spare-cases: $(ECO_SPARE_EDITS) $(FINAL_GDS)
+	rm -rf $(ECO_CASE_RESULTS) $(dir $(ECO_CASE_LOG))
+	mkdir -p $(ECO_CASE_RESULTS)
+	cp $(PLACE_RESULTS)/5_route.sdc $(ECO_CASE_RESULTS)/
+	status=0; $(ECO_APPLY_ENV) ECO_EDITS=$(abspath $(ECO_SPARE_EDITS)) ECO_SPARES=only \
+		ECO_SPARE_WITHHOLD='channel:sg13g2_a22oi_1' \
+		$(FLOW) FLOW_VARIANT=$(ECO_CASE_VARIANT) run RUN_SCRIPT=$(abspath eco/apply.tcl) \
+		RUN_LOG_NAME_STEM=5_eco_apply > /dev/null 2>&1 || status=$$?; \
+	grep 'ECO: the' $(ECO_CASE_LOG); \
+	test $$status -ne 0 && grep -q 'ECO: the channel band has no free sg13g2_a22oi_1 left for' $(ECO_CASE_LOG)
+
+$(ECO_STAMPS)-timing.sum: $(ECO_ROUTED) FORCE
+	$(call stamp,$(ECO_ROUTED) $(ECO_TIMING) $(FLOW_SDC))
+
+$(ECO_TIMED): $(ECO_STAMPS)-timing.sum
 	rm -f $(ECO_RESULTS)/5_4_*
-	$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath $(ECO_TIMING)) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
 $(ECO_FINAL_GDS): $(ECO_TIMED)
@@ -106,7 +150,7 @@ $(ECO_FINAL_GDS): $(ECO_TIMED)
 # EQUIVALENCE
 # The ECO's final netlist, scan stitched, against the patched RTL, as the CI job does for the
 # base revision's placed netlist.
-ECO_EQUIV_DIR = $(ECO_BUILD)/equiv
+ECO_EQUIV_DIR = $(ECO_BUILD)/equiv_$(ECO_FLOW_VARIANT)
 eco-equiv: $(ECO_EQUIV_DIR)/passed
 
 $(ECO_EQUIV_DIR)/inputs.sum: $(ECO_FINAL_GDS) FORCE
@@ -121,12 +165,12 @@ $(ECO_EQUIV_DIR)/passed: $(ECO_EQUIV_DIR)/inputs.sum
 # The sign-off command with the revision's configuration, the own checks on its layout, the
 # scan shift through every chain of its netlist, its four-state reset simulation, the outline
 # and scan check of its layout, and the equivalence job.
-ECO_SIGNOFF_DIR = $(BUILD)/signoff-eco
-ECO_OWN_DIR = $(BUILD)/own/$(ECO_TOP)
+ECO_SIGNOFF_DIR = $(BUILD)/signoff-$(ECO_FLOW_VARIANT)
+ECO_OWN_DIR = $(BUILD)/own/$(ECO_FLOW_VARIANT)
 .PHONY: eco-equiv
 signoff-eco: $(ECO_FINAL_GDS)
 	failed=0; \
-	$(PIN) signoff run signoff/$(ECO_TOP).toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
+	$(PIN) signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks REVISION_DEF=$(ECO_FINAL_DEF) REVISION_GDS=$(ECO_FINAL_GDS) \
 		REVISION_SIGNOFF=$(ECO_SIGNOFF_DIR) REVISION_OUT=$(ECO_OWN_DIR) || failed=1; \
 	python3 scripts/check_floorplan.py $(ECO_FINAL_DEF) --routed --config flow/config.mk \

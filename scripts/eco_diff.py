@@ -2,6 +2,7 @@
 """Find the logic that a functional ECO must add to the routed titlis_lac netlist."""
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -391,6 +392,8 @@ def main():
     parser.add_argument("--scan-twin", action="append", default=[], help="PLAIN=SCAN register masters")
     parser.add_argument("--inserted-port", action="append", default=[],
                         help="output ports that scan adds after synthesis, not compared")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="instances of the spare pool, which the new netlist lacks (fnmatch pattern)")
     parser.add_argument("--patterns", type=int, default=32768)
     parser.add_argument("--tcl", required=True, help="the edits, for the layout script")
     parser.add_argument("--report", required=True)
@@ -515,7 +518,8 @@ def main():
     copied = {copy for names in copies.values() for copy in names}
     missing = sorted(set(base.instances) - set(new.instances) - copied)
     removed_registers = [name for name in missing if cells[base.instances[name][0]]["sequential"]
-                         and "dllrq" not in base.instances[name][0]]
+                         and "dllrq" not in base.instances[name][0]
+                         and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare)]
 
     # Edits for the layout script
     def text(ref):

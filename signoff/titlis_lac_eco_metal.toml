@@ -1,129 +1,33 @@
-# The ECO revision: the base revision's final layout with the overrun change of the
-# specification's ECO revision section copied in. Same limits, outline and pin map.
-include = ["signoff/titlis_lac.limits.toml", "signoff/titlis_lac.power.toml"]
-name = "titlis_lac_eco"
+# The metal-only build of the ECO revision: the same overrun change, wired in metal and via
+# layers from the spare pool and the gates that the change leaves unused in the base
+# revision's final layout. Same limits, outline, pin map and base layers.
+include = ["signoff/titlis_lac.limits.toml", "signoff/titlis_lac.power.toml", "signoff/titlis_lac_eco.common.toml"]
+name = "titlis_lac_eco_metal"
 design = "eco/design.json"
 
 # FILES
 [files]
 synth = "build/eco/synth/titlis_lac.v"
-def = "build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.def"
-gds = "build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.gds"
+def = "build/place/results/ihp-sg13g2/titlis_lac/eco_metal/6_final.def"
+gds = "build/place/results/ihp-sg13g2/titlis_lac/eco_metal/6_final.gds"
 
 # FROZEN
-# The base revision's final layout is the start. The new flops join two existing leaves of
-# the free-running sample clock, so the tree's sinks change by exactly those flops.
+# The base revision's final layout is the start. The lost-block counter's flops are spare
+# flops that are already sinks of the tree and links of the chains, so the tree stays whole.
+# Only the signal layers Metal1 to Metal5 and the vias between them may change.
 [frozen]
 start = "build/place/results/ihp-sg13g2/titlis_lac/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ring_write.lost_blocks*"]
-reason = "the lost-block counter's flops are new sinks of the sample-clock leaves that clock the ring_write pointers, which the ECO stage names in its log"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "a metal-only change on the base revision's base layers: the spares' tie nets and pins are on Metal1, and the router reaches Metal5; TopVia1, TopMetal1 and the grid stay"
 
 # ECO TARGETS
+# The specification allows 150 added and 300 moved cells; a change in metal alone adds and
+# moves none.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 300
-
-# DECKS
-# The die is 2.6 mm2, on which the extra rules would take over an hour.
-[decks]
-extra_rules = false
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/titlis_lac.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/titlis_lac.sdc"]
-
-# PORT BUDGETS
-# Shift mode keeps the functional budgets, and the tester gets a fifth of the period at
-# each end of the chains in both modes.
-[[timing.port]]
-name = ["sample_valid", "sample_data"]
-modes = ["shift"]
-input_ns = [0.0, 2.9]
-
-[[timing.port]]
-name = ["pipe_rx_*", "pipe_tx_*", "pipe_link_*"]
-modes = ["shift"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
-
-[[timing.port]]
-name = ["ctrl_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["trig_out"]
-modes = ["shift"]
-output_ns = [0.0, 3.6]
-
-[[timing.port]]
-name = ["scan_en"]
-modes = ["shift"]
-input_pct = [0.0, 20.0]
-
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-input_pct = [0.0, 20.0]
-output_pct = [0.0, 20.0]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_write.write_gray", "u_ring_read.release_gray"]
-reason = "Gray block pointers, which move by one code per source clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = [
-    "u_ring_write.start_toggle",
-    "u_ring_read.start_ack_toggle",
-    "u_cfg_sync.request",
-    "u_cfg_sync.acknowledge",
-    "u_status_sync.request",
-    "u_status_sync.acknowledge",
-]
-reason = "request and acknowledge toggles of the start record, configuration write and status record handshakes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bulk_in.all_acked"]
-reason = "level that stays high while every block sent has been acknowledged"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_write.start_slot", "u_cfg_sync.cfg_addr_s", "u_cfg_sync.cfg_data_s", "u_status_sync.hold"]
-reason = "held from before their toggle is raised until it is acknowledged, and read only after the toggle has crossed"
-
-[[crossing]]
-scheme = "reset"
-from = ["sample_rst_n", "pipe_rst_n"]
-modes = ["func"]
-reason = "reset pins, asserted asynchronously and released through reset synchronizers; each also sets the partner indication of the other domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["sample_rst_n", "pipe_rst_n"]
-to = ["u_sample_reset.held", "u_sample_reset.meta", "u_pipe_reset.held", "u_pipe_reset.meta"]
-modes = ["shift"]
-reason = "in shift mode the reset pins reach only their own two-flop synchronizers, whose outputs scan_mode holds inactive"
+max = 0

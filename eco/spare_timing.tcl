@@ -1,0 +1,337 @@
+# LIBRARIES AND DESIGN
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(RESULTS_DIR)/5_route.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set reports $::env(REPORTS_DIR)/eco_timing
+file mkdir $reports
+source [file join [file dirname [info script]] spare_procs.tcl]
+
+# CONSTRAINTS
+# The flow's view, with scan_en free.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# One extraction with the kit's rules, its capacitance scaled 12% up for the slow corner and
+# 12% down for the fast one, as sign-off's corners take it. Repeated after every round.
+define_process_corner -ext_model_index 0 X
+proc read_parasitics {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::reports/routed.spef
+    set spef [open $::reports/routed.spef]
+    set nominal [read $spef]
+    close $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+            error "ECO: the extraction does not give its capacitance in plain pF"
+        }
+        set spef [open $::reports/routed_$corner.spef w]
+        puts -nonewline $spef $scaled
+        close $spef
+        read_spef -corner $corner $::reports/routed_$corner.spef
+    }
+}
+
+proc worst_slack {corner delay} {
+    set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} { return 1e30 }
+    expr {[get_property [lindex $ends 0] slack]}
+}
+
+proc report_state {when} {
+    report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+        -fields {capacitance slew fanout} -digits 4 > $::reports/setup_$when.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+        -fields {capacitance slew} -digits 4 > $::reports/hold_$when.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/electrical_$when.rpt
+    puts [format "ECO: %s, worst setup slack at the slow corner %.4f ns, hold at the fast corner %.4f ns" \
+        $when [worst_slack slow max] [worst_slack fast min]]
+}
+
+# SPARES FOR REPAIR
+# Repair uses the pool's buffers and delay cells alone, so that no cell is added or moved.
+set repair_buffers {sg13g2_buf_8 sg13g2_buf_4}
+set hold_cell sg13g2_dlygate4sd3_1
+set stronger {
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_2
+    sg13g2_a21oi_1 sg13g2_a21oi_2
+}
+set swap_reach [expr {40 * $units}]
+set free [dict create]
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match spare_* [$inst getName]] || ![is_free $inst]} continue
+    if {$master_name in $repair_buffers || $master_name eq $hold_cell || $master_name in [dict values $stronger]} {
+        dict lappend free $master_name $inst
+    }
+}
+foreach master_name [concat $repair_buffers $hold_cell [dict values $stronger]] {
+    if {![dict exists $free $master_name]} { dict set free $master_name {} }
+    puts "ECO: [llength [dict get $free $master_name]] free $master_name spares"
+}
+
+# A spare of the given types in the same band as the place, nearest first. The SRAM rows
+# split the core into bands, and a spare across a row would reach its place only round it.
+set core [$block getCoreArea]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} { lappend rows [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+}
+set row_bottom [tcl::mathfunc::min {*}$rows]
+set row_top [tcl::mathfunc::max {*}$rows]
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+proc band_at {place} {
+    set y [lindex $place 1]
+    expr {$y < $::row_middle - ($::row_top - $::row_bottom) / 4 ? "south" : ($y > $::row_middle + ($::row_top - $::row_bottom) / 4 ? "north" : "channel")}
+}
+
+proc take_spare {types place} {
+    set best ""
+    set best_cost 1e30
+    foreach master_name $types {
+        foreach inst [dict get $::free $master_name] {
+            if {[band_at [centre $inst]] ne [band_at $place]} continue
+            set cost [distance [centre $inst] $place]
+            if {$cost < $best_cost} {
+                set best $inst
+                set best_cost $cost
+            }
+        }
+    }
+    if {$best eq ""} { return "" }
+    dict set ::free [[$best getMaster] getName] \
+        [lsearch -all -inline -not -exact [dict get $::free [[$best getMaster] getName]] $best]
+    $best setDoNotTouch 0
+    return $best
+}
+
+# A spare's inputs leave their tie nets, which are routed again with it.
+proc wire_spare {inst input output in_net out_net} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $iterm disconnect
+            dict set ::changed [$net getName] $net
+        }
+    }
+    [$inst findITerm $input] connect $in_net
+    [$inst findITerm $output] connect $out_net
+    dict set ::changed [$in_net getName] $in_net
+    dict set ::changed [$out_net getName] $out_net
+}
+
+# BUFFERING
+# Only nets spanning more than buffer_span um get a buffer, since on a shorter wire the buffer
+# costs more than the weak driver.
+set buffer_span [expr {80 * $units}]
+set buffer_reach [expr {60 * $units}]
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} { return 0 }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+# A buffer beside the driver takes over every load of a slow net, so that the weak gates of
+# the spare types drive a short stub alone.
+set repair_count 0
+proc buffer_net {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set place [centre [$driver getInst]]
+    if {[net_span $net] < $::buffer_span} { return 0 }
+    set buffer [take_spare $::repair_buffers $place]
+    if {$buffer eq ""} {
+        puts "ECO: no free buffer in the [band_at $place] band for [$net getName]"
+        return 0
+    }
+    if {[distance [centre $buffer] $place] > $::buffer_reach} {
+        dict lappend ::free [[$buffer getMaster] getName] $buffer
+        $buffer setDoNotTouch 1
+        return 0
+    }
+    incr ::repair_count
+    set load_net [odb::dbNet_create $::block eco_repair_$::repair_count]
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+    wire_spare $buffer A X $net $load_net
+    puts $::log [format "buffer %s (%s) on %s, %.1f um from its driver" [$buffer getName] \
+        [[$buffer getMaster] getName] [$net getName] [expr {double([distance [centre $buffer] $place]) / $::units}]]
+    return 1
+}
+
+# SWAPS
+# A weak gate hands its function to a free spare of the same type and a larger drive within
+# reach, and is left with its inputs tied and its output open.
+proc swap_driver {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $::stronger $master_name]} { return 0 }
+    set place [centre $inst]
+    set bigger [take_spare [list [dict get $::stronger $master_name]] $place]
+    if {$bigger eq ""} { return 0 }
+    if {[distance [centre $bigger] $place] > $::swap_reach} {
+        dict lappend ::free [[$bigger getMaster] getName] $bigger
+        $bigger setDoNotTouch 1
+        return 0
+    }
+    foreach iterm [$bigger getITerms] {
+        set old [$iterm getNet]
+        if {$old ne "NULL" && ![$old isSpecial]} {
+            $iterm disconnect
+            dict set ::changed [$old getName] $old
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set signal [$iterm getNet]
+        if {$signal eq "NULL" || [$signal isSpecial]} continue
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$bigger findITerm $pin] connect $signal
+        dict set ::changed [$signal getName] $signal
+        if {[$iterm isInputSignal]} {
+            set tie [tie_near $place]
+            $iterm connect $tie
+            dict set ::changed [$tie getName] $tie
+        }
+    }
+    puts $::log [format "swap %s (%s) to %s (%s), %.1f um away" [$inst getName] $master_name \
+        [$bigger getName] [[$bigger getMaster] getName] [expr {double([distance [centre $bigger] $place]) / $::units}]]
+    return 1
+}
+
+proc tie_near {place} {
+    set best ""
+    set best_cost 1e30
+    foreach net [$::block getNets] {
+        if {![string match spare_*_low_* [$net getName]] || [load_count $net] >= 8} continue
+        set cost [distance [driver_place $net] $place]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "ECO: no tie net has room left" }
+    return $best
+}
+
+# A delay cell ahead of a register input that misses hold.
+proc delay_pin {iterm} {
+    set net [$iterm getNet]
+    set place [centre [$iterm getInst]]
+    set delay [take_spare [list $::hold_cell] $place]
+    if {$delay eq ""} {
+        puts "ECO: no free delay cell in the [band_at $place] band for [[$iterm getInst] getName]"
+        return 0
+    }
+    incr ::repair_count
+    set load_net [odb::dbNet_create $::block eco_repair_$::repair_count]
+    $iterm disconnect
+    $iterm connect $load_net
+    wire_spare $delay A X $net $load_net
+    puts $::log [format "delay %s before %s/%s" [$delay getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    return 1
+}
+
+# The nets of a path that the ECO drew, with the delay from each driver's input to the next
+# cell's input: the driver's own delay and its wire.
+proc eco_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match spare_* [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc slow_nets {path_end} {
+    set points [get_property $path_end points]
+    set found {}
+    for {set i 1} {$i + 1 < [llength $points]} {incr i} {
+        set pin [sta::sta_to_db_pin [get_property [lindex $points $i] pin]]
+        if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || ![eco_net $net]} continue
+        set stage [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] \
+            - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+        lappend found [list $net $stage]
+    }
+    lsort -real -decreasing -index 1 $found
+}
+
+# REPAIR ROUNDS
+# Each round reads the routed wires, buffers the slowest ECO net of every path that misses
+# setup by less than the margin at the slow corner, and puts a delay cell ahead of every
+# register input that misses hold at the fast corner. The changed nets are then routed again.
+set setup_margin 0.15
+set log [open $reports/repairs.txt w]
+read_parasitics
+report_state before
+for {set round 1} {$round <= 4} {incr round} {
+    set changed [dict create]
+    set done [dict create]
+    global_route -start_incremental
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+        -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+    foreach path_end $ends {
+        foreach entry [slow_nets $path_end] {
+            set net [lindex $entry 0]
+            if {[dict exists $done [$net getName]]} break
+            if {[lindex $entry 1] < 0.4} break
+            dict set done [$net getName] 1
+            if {[swap_driver $net] || [buffer_net $net]} break
+        }
+    }
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 400 \
+        -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    foreach path_end $ends {
+        set pin [sta::sta_to_db_pin [get_property $path_end pin]]
+        if {$pin ne "NULL"} { delay_pin $pin }
+    }
+    puts "ECO: round $round changed [dict size $changed] nets"
+    puts $log "round $round: [dict size $changed] nets"
+    if {![dict size $changed]} {
+        global_route -end_incremental
+        break
+    }
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    source $::env(FASTROUTE_TCL)
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/route_drc_$round.rpt -verbose 1
+    read_parasitics
+    report_state round_$round
+}
+close $log
+report_state repaired
+
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$antennas > 0} { error "ECO: $antennas antenna violations after routing" }
+global_connect
+
+# OUTPUT
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_def $::env(RESULTS_DIR)/5_4_eco.def
