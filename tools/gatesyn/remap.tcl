@@ -28,7 +28,13 @@ set_thread_count 1
 read_rtl -top $::env(REMAP_TOP) $::env(REMAP_SOURCE)
 
 # MAPPING
-# No clock and no period, so the cone is built for area.
-synthesize -goal area -effort high
+# Without timing the cone is built for area. With the base layout's arrivals and required
+# times it is built to meet them, so that late sources pass few gates.
+if {[info exists ::env(REMAP_SDC)]} {
+    read_sdc $::env(REMAP_SDC)
+    synthesize -effort high
+} else {
+    synthesize -goal area -effort high
+}
 write_netlist -flat -noattr $::env(REMAP_NETLIST)
 report_cell_usage
