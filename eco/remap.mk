@@ -9,11 +9,25 @@ ECO_REMAP = $(PIN) python3 scripts/eco_remap.py --liberty $(SLOW_LIB) --cells "$
 .PHONY: eco-remap eco-remap-cases
 eco-remap: $(ECO_SPARE_EDITS)
 
-$(ECO_BUILD)/remap.sum: $(ECO_EDITS) FORCE
-	$(call stamp,$(ECO_EDITS) $(SLOW_LIB) scripts/eco_remap.py $(REMAP_INPUTS),$(SPARE_LOGIC_CELLS))
+# TIMING OF THE CONE
+# The latest arrivals at the existing nets that the change reads and the required times at the
+# pins it drives, at the slow corner of the base layout, so that the mapping can keep late
+# sources near the registers.
+ECO_CONE_TIMING = $(ECO_BUILD)/cone_timing.txt
+$(ECO_BUILD)/cone_timing.sum: $(ECO_EDITS) $(FINAL_GDS) FORCE
+	$(call stamp,$(ECO_EDITS) $(PLACE_RESULTS)/6_final.odb $(PLACE_RESULTS)/6_final.spef eco/cone_timing.tcl eco/spare_procs.tcl)
+
+$(ECO_CONE_TIMING): $(ECO_BUILD)/cone_timing.sum
+	ECO_START_DB=$(abspath $(PLACE_RESULTS)/6_final.odb) ECO_START_SPEF=$(abspath $(PLACE_RESULTS)/6_final.spef) \
+		ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_CONE_TIMING=$(abspath $@) \
+		$(FLOW) FLOW_VARIANT=eco_cone run RUN_SCRIPT=$(abspath eco/cone_timing.tcl) RUN_LOG_NAME_STEM=cone_timing
+	test -f $@
+
+$(ECO_BUILD)/remap.sum: $(ECO_EDITS) $(ECO_CONE_TIMING) FORCE
+	$(call stamp,$(ECO_EDITS) $(ECO_CONE_TIMING) $(SLOW_LIB) scripts/eco_remap.py $(REMAP_INPUTS),$(SPARE_LOGIC_CELLS))
 
 $(ECO_SPARE_EDITS): $(ECO_BUILD)/remap.sum
-	$(ECO_REMAP) --synthesize "$(REMAP_SYNTHESIZE)" $(ECO_EDITS) --tcl $@ \
+	$(ECO_REMAP) --synthesize "$(REMAP_SYNTHESIZE)" $(ECO_EDITS) --tcl $@ --timing $(ECO_CONE_TIMING) \
 		--report $(ECO_BUILD)/remap.txt --work $(ECO_BUILD)/remap
 
 # BAD INPUTS OF THE SPARE MAPPING

@@ -129,7 +129,7 @@ proc wire_spare {inst input output in_net out_net} {
 
 # BUFFERING
 # Only nets spanning more than buffer_span um get a buffer, since on a shorter wire the buffer
-# costs more than the weak driver.
+# costs more than the weak driver, and a buffer never drives another, which only adds delay.
 set buffer_span [expr {80 * $units}]
 set buffer_reach [expr {60 * $units}]
 proc net_span {net} {
@@ -154,6 +154,7 @@ proc buffer_net {net} {
     if {$driver eq ""} { return 0 }
     set place [centre [$driver getInst]]
     if {[net_span $net] < $::buffer_span} { return 0 }
+    if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
     set buffer [take_spare $::repair_buffers $place]
     if {$buffer eq ""} {
         puts "ECO: no free buffer in the [band_at $place] band for [$net getName]"
@@ -280,14 +281,17 @@ proc slow_nets {path_end} {
 }
 
 # REPAIR ROUNDS
-# Each round reads the routed wires, buffers the slowest ECO net of every path that misses
-# setup by less than the margin at the slow corner, and puts a delay cell ahead of every
+# Each round reads the routed wires, mends the slowest ECO stage of every path that misses
+# setup by less than the margin at the slow corner if it takes 0.4 ns or more (then 0.25 and
+# 0.15 ns, each once no longer stage is left while setup is short of 0.1 ns), and puts a delay cell ahead of every
 # register input that misses hold at the fast corner. The changed nets are then routed again.
 set setup_margin 0.15
+set setup_goal 0.1
+set stage_floor 0.4
 set log [open $reports/repairs.txt w]
 read_parasitics
 report_state before
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set changed [dict create]
     set done [dict create]
     global_route -start_incremental
@@ -297,7 +301,7 @@ for {set round 1} {$round <= 4} {incr round} {
         foreach entry [slow_nets $path_end] {
             set net [lindex $entry 0]
             if {[dict exists $done [$net getName]]} break
-            if {[lindex $entry 1] < 0.4} break
+            if {[lindex $entry 1] < $stage_floor} break
             dict set done [$net getName] 1
             if {[swap_driver $net] || [buffer_net $net]} break
         }
@@ -312,7 +316,9 @@ for {set round 1} {$round <= 4} {incr round} {
     puts $log "round $round: [dict size $changed] nets"
     if {![dict size $changed]} {
         global_route -end_incremental
-        break
+        if {$stage_floor <= 0.15 || [worst_slack slow max] >= $setup_goal} break
+        set stage_floor [expr {$stage_floor > 0.25 ? 0.25 : 0.15}]
+        continue
     }
     dict for {name net} $changed {
         set wire [$net getWire]

@@ -510,6 +510,60 @@ def write_cone(patch, path):
     return outputs, nets, inputs, ports_by_name, ports
 
 
+# TIMING
+def read_timing(path):
+    """Arrivals at the sources, required times at the sinks, and a register's two, in ns."""
+    timing = {"net": {}, "pin": {}}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        try:
+            if len(words) == 3 and words[0] in timing:
+                timing[words[0]][words[1]] = float(words[2])
+            elif len(words) == 2 and words[0] in ("register_q", "register_d"):
+                timing[words[0]] = float(words[1])
+            else:
+                raise ValueError
+        except ValueError:
+            raise Failure(f"{path} line {number}: unparsed")
+    for key in ("register_q", "register_d"):
+        if key not in timing:
+            raise Failure(f"{path}: no {key} line")
+    return timing
+
+
+def write_cone_sdc(patch, outputs, inputs, ports_by_name, timing, period, path):
+    """Input delays at the sources' arrivals and output delays to the sinks' required times,
+    against one virtual clock, so that late sources pass few gates."""
+    port_of = {key: name for name, key in ports_by_name.items()}
+    lines = [f"create_clock -name virtual -period {period}"]
+    for key in inputs:
+        kind, nets = key
+        if kind == "old":
+            known = [timing["net"][net] for net in nets if net in timing["net"]]
+            if not known:
+                raise Failure(f"no arrival for any of {' '.join(nets)}")
+            arrival = max(known)
+        else:
+            arrival = timing["register_q"]
+        lines.append(f"set_input_delay -clock virtual {arrival:.4f} [get_ports {port_of[('input', key)]}]")
+    for net in outputs:
+        required = []
+        for reader, reference in patch.readers:
+            if patch.source(reference) != ("cell", net):
+                continue
+            owner = reader.rsplit("/", 1)[0]
+            if owner in patch.edits.cells:
+                required.append(timing["register_d"])
+            elif reader in timing["pin"]:
+                required.append(timing["pin"][reader])
+            else:
+                raise Failure(f"no required time for {reader}")
+        delay = period - min(required)
+        lines.append(f"set_output_delay -clock virtual {delay:.4f} [get_ports {port_of[('cell', net)]}]")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
 # MAPPED NETLIST
 def read_netlist(path):
     text = open(path).read()
@@ -712,6 +766,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="the edit file with the logic on spare types")
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True, help="folder for the cone, the netlist and the log")
+    parser.add_argument("--timing", help="arrivals and required times from the base layout, for a timed mapping")
+    parser.add_argument("--period", type=float, default=7.272, help="the clock period of the timed mapping, ns")
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--timeout", type=int, default=300, help="seconds that synthesis may take")
     args = parser.parse_args()
@@ -747,9 +803,16 @@ def synthesize(before, before_edits, library, allowed, args):
     if not outputs:
         raise Failure(f"{args.edits}: no added net of the logic is read by a sink or a register")
 
-    # SYNTHESIS
+    # TIMING OF THE CONE'S PORTS
     environment = dict(os.environ, REMAP_SOURCE=source, REMAP_TOP=TOP, REMAP_NETLIST=netlist_path,
                        REMAP_CELLS=" ".join(allowed), REMAP_LIBERTY=os.path.abspath(args.liberty))
+    environment.pop("REMAP_SDC", None)
+    if args.timing:
+        sdc_path = os.path.abspath(os.path.join(args.work, "cone.sdc"))
+        write_cone_sdc(before, outputs, inputs, ports_by_name, read_timing(args.timing), args.period, sdc_path)
+        environment["REMAP_SDC"] = sdc_path
+
+    # SYNTHESIS
     synthesis_started = time.monotonic()
     # The command runs in a session of its own, so that a time-out ends the tool and not only
     # the shell that started it.
@@ -848,7 +911,8 @@ def run(args, started):
     dropped = len(before.driver) - len(cone_nets)
     report = [f"Spare cell mapping of {args.edits}", ""]
     report.append(f"spare logic types: {' '.join(allowed)}")
-    report.append("synthesis goal: area, no timing constraint, no buffers")
+    report.append("synthesis goal: " + (f"timed against {args.timing} at {args.period} ns" if args.timing
+                                        else "area, no timing constraint") + ", no buffers")
     report.append(f"cone: {len(inputs)} inputs ({sum(1 for key in inputs if key[0] == 'old')} existing functions and "
                   f"{sum(1 for key in inputs if key[0] == 'new')} outputs of added registers), {len(outputs)} outputs, "
                   f"{len(cone_nets)} logic cells")
