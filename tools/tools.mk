@@ -17,6 +17,10 @@ EQUIVALENCE = $(PIN) tools/eqcheck/run.sh
 # poppy runs the project's own four-state testbenches, given the run's folder first.
 SIMULATE = tools/poppy/sim.sh
 
+# poppy runs a bench whose design starts from two-state values drawn from a seed, given the
+# run's folder, the top, the seed and the design's module first.
+SIMULATE_RANDOM_START = tools/poppy/random_start.sh
+
 # FILES AND COMMANDS
 # Stamps and the CI's tool check name these through the variables alone.
 SYNTH_INPUTS = tools/gatesyn/synth.tcl
