@@ -294,9 +294,6 @@
    endtask
  
    // OVERRUN AND STATUS ORDER
--  task automatic test_overrun();
--    capture_setup settings;
--    longint spb;
 +  // The host holds its acknowledgments by scheduling them far ahead, and release sends every
 +  // held one at once.
 +  localparam int SILENT_CYCLES = 10_000_000;
@@ -305,11 +302,7 @@
 +    host.ack_delay_min = SILENT_CYCLES;
 +    host.ack_delay_max = SILENT_CYCLES;
 +  endfunction
- 
--    // a host that acknowledges 20 us late lets the ring fill
--    host.ack_delay_min = 2500;
--    host.ack_delay_max = 2550;
--    settings = new_setup(1, 1, 0, 0);
++
 +  function automatic void release_host(int delay_min = 20, int delay_max = 110);
 +    host.ack_delay_min = delay_min;
 +    host.ack_delay_max = delay_max;
@@ -347,14 +340,7 @@
 +    capture_setup settings = new_setup(0, 1, window, length);
 +    silence_host();
 +    drops_allowed = 1'b1;
-     arm(settings, 1'b1);
--    push_rising_at(21, 6000);
--    finish_capture(END_OVERRUN, 300, -1);
--    if (last_delivered < 8)
--      fail($sformatf("overrun after only %0d blocks", last_delivered));
--    if (source.trig_fall_edge < 0)
--      fail("trig_out still high after the overrun");
--    $display("overrun: %0d blocks before the overrun", last_delivered);
++    arm(settings, 1'b1);
 +    @(negedge sample_clk);
 +    source.push_idle(idle);
 +    push_rising_at(trigger * 504 + 101, words);
@@ -373,26 +359,40 @@
 +  endtask
 +
 +  task automatic end_drops();
-     source.drain();
++    source.drain();
 +    drops_allowed = 1'b0;
 +    stop_in_drop = 0;
 +    reset_overrun = -1;
-     host.ack_delay_min = 20;
-     host.ack_delay_max = 110;
++    host.ack_delay_min = 20;
++    host.ack_delay_max = 110;
 +  endtask
 +
-+  task automatic test_overrun();
-+    capture_setup settings;
-+    longint spb;
+   task automatic test_overrun();
+     capture_setup settings;
+     longint spb;
 +    longint first;
 +    longint last;
-+
+ 
+-    // a host that acknowledges 20 us late lets the ring fill
+-    host.ack_delay_min = 2500;
+-    host.ack_delay_max = 2550;
+-    settings = new_setup(1, 1, 0, 0);
 +    // acknowledgments held back to 5 us at 16 channels: drops and resumes until LENGTH
 +    host.ack_delay_min = 600;
 +    host.ack_delay_max = 625;
 +    drops_allowed = 1'b1;
 +    settings = new_setup(0, 1, 0, 40);
-+    arm(settings, 1'b1);
+     arm(settings, 1'b1);
+-    push_rising_at(21, 6000);
+-    finish_capture(END_OVERRUN, 300, -1);
+-    if (last_delivered < 8)
+-      fail($sformatf("overrun after only %0d blocks", last_delivered));
+-    if (source.trig_fall_edge < 0)
+-      fail("trig_out still high after the overrun");
+-    $display("overrun: %0d blocks before the overrun", last_delivered);
+-    source.drain();
+-    host.ack_delay_min = 20;
+-    host.ack_delay_max = 110;
 +    push_rising_at(21, words_through(settings, 40) + 8);
 +    finish_capture(END_LENGTH, 300, -1);
 +    if (last_lost == 0 || !last_status.overrun)
@@ -458,7 +458,7 @@
      // trigger and end of capture one cycle apart: the trigger on the last samples of a block
      for (int j = 0; j < 4; j++) begin
        settings = new_setup(1, 1, j % 2, 1);
-@@ -997,6 +1219,126 @@
+@@ -997,6 +1219,323 @@
      end
    endtask
  
@@ -582,22 +582,259 @@
 +    run_capture(new_setup(0, 1, 0, 2), 1'b1, 61, 60);
 +  endtask
 +
++  // STOP SWEEP AROUND A BLOCK OPENING
++  // A STOP acts a few sample cycles after its packet's CRC check, and the ports do not fix that
++  // delay. The sweep therefore steers STOPs to every cycle around an opening and judges each
++  // capture by the cycle in which its STOP acted. Only the sweep's own top sees that cycle, and
++  // it fills the probe variables below from the capture control and the Bulk-OUT endpoint.
++  bit probe_attached = 1'b0;
++  longint probe_openings[$];          // edge that ends each opening cycle of the capture
++  bit probe_kept[$];                  // whether each opened block is written
++  longint probe_stop_edge = -1;       // edge that ends the cycle in which STOP acted
++  realtime probe_stop_time = 0.0;
++  realtime probe_check_time = 0.0;    // link edge that ends the last good configuration DPP
++
++  localparam int SWEEP_REACH = 6;         // cycles on either side of the opening
++  localparam int SWEEP_TRIES = 16;        // captures at most for one cycle
++  localparam int SWEEP_FIRST_LEAD = 26;   // edges from the STOP's call to its effect, first guess
++  localparam int SWEEP_LAST_WRITTEN = 7;  // last block before the first gap
++
++  string sweep_name[2] = '{"dropped block", "block after a gap"};
++  int sweep_leads[64];
++  real sweep_delay_low = 1.0e9;
++  real sweep_delay_high = 0.0;
++
++  // Case 0 drops block 8, the first block that finds no room. Case 1 drops blocks 8 and 9, room
++  // returns during block 9, and block 10 is the first block after the gap.
++  function automatic bit sweep_kept(int kind, longint block);
++    if (block <= SWEEP_LAST_WRITTEN)
++      return 1'b1;
++    return kind == 1 && block == 10;
++  endfunction
++
++  // The latency seen most often so far
++  function automatic int sweep_lead();
++    int best = SWEEP_FIRST_LEAD;
++    foreach (sweep_leads[i])
++      if (sweep_leads[i] > sweep_leads[best])
++        best = i;
++    return best;
++  endfunction
++
++  // One capture with a STOP aimed `aim` cycles after the opening of the case's block. `acted`
++  // returns the cycle in which it acted, counted from the opening cycle.
++  task automatic sweep_capture(int kind, int aim, output longint acted, output bit at_opening);
++    longint target = (kind == 0) ? 8 : 10;
++    int errors_before = total_errors();
++    int lead = sweep_lead();
++    int spb;
++    longint opening;
++    longint send_edge;
++    longint current;
++    longint pairs;
++    longint last_block;
++    longint gap = 0;
++    int expected_valid;
++    int expected_blocks;
++    bit expected_overrun = 1'b0;
++    bit sent = 1'b0;
++    real delay;
++    string what;
++
++    // capture and STOP
++    acted = 0;
++    at_opening = 1'b0;
++    start_silent(0, 0, 0, 0);
++    spb = setup.samples_per_block();
++    opening = source.edge_count + 2 + first_word(target) + OPEN_EDGES;
++    push_rising_at(101, first_word(target) + 2 * SWEEP_REACH + 40);
++    if (kind == 1) begin
++      wait_word(first_word(9) + 30);
++      release_host();
++    end
++    send_edge = opening + aim - lead;
++    if (source.edge_count >= send_edge)
++      fail($sformatf("test error: the STOP was due at edge %0d", send_edge));
++    while (source.edge_count < send_edge - 1)
++      @(negedge sample_clk);
++    fork
++      begin
++        write_control(CONTROL_STOP);
++        sent = 1'b1;
++      end
++    join_none
++    for (int waited = 0; waited < 400 && probe_stop_edge < 0; waited++)
++      @(posedge sample_clk);
++    wait (sent);
++    if (probe_stop_edge < 0) begin
++      fail($sformatf("sweep: %s, aim %0d: no STOP acted within 400 cycles", sweep_name[kind],
++                     aim));
++      resynchronize();
++      end_drops();
++      return;
++    end
++    acted = probe_stop_edge - opening;
++    what = $sformatf("STOP %0d cycles from the opening of block %0d", acted, target);
++    sweep_leads[probe_stop_edge - send_edge]++;
++    delay = probe_stop_time - probe_check_time;
++
++    // openings as planned
++    if (probe_openings.size() < target || probe_openings[target - 1] + 252 != opening)
++      fail($sformatf("test error: block %0d was to open at edge %0d", target, opening));
++    else if (probe_openings.size() > target && probe_openings[target] != opening)
++      fail($sformatf("test error: block %0d opened at edge %0d, planned %0d", target,
++                     probe_openings[target], opening));
++    if (probe_openings.size() != target + (acted >= 0))
++      fail($sformatf("sweep: %s: %0d blocks opened", what, probe_openings.size()));
++    foreach (probe_kept[b])
++      if (probe_kept[b] != sweep_kept(kind, b))
++        fail($sformatf("test error: block %0d %s", b, probe_kept[b] ? "written" : "dropped"));
++    at_opening = probe_openings.size() > target && probe_openings[target] == probe_stop_edge;
++
++    // Bound: one link cycle to the request toggle, then four to five sample cycles through the
++    // synchronizer and its two delay flops, one more where the first flop goes metastable.
++    if (delay <= 8.0 + 4.0 * sample_period || delay > 8.0 + 6.0 * sample_period)
++      fail($sformatf("sweep: STOP acted %0.3f ns after its CRC check", delay));
++    if (delay < sweep_delay_low)
++      sweep_delay_low = delay;
++    if (delay > sweep_delay_high)
++      sweep_delay_high = delay;
++
++    // The block open at the STOP and its pairs after the STOP's cycle give the last block. A
++    // block that took its last pair in that cycle holds no sample of the next one.
++    current = (acted >= 0) ? target : target - 1;
++    pairs = (acted >= 0) ? acted + 1 : acted + 253;
++    if (sweep_kept(kind, current)) begin
++      last_block = current;
++      expected_valid = int'(2 * pairs);
++    end else begin
++      last_block = SWEEP_LAST_WRITTEN;
++      expected_valid = spb;
++    end
++    for (longint b = 0; b <= current; b++)
++      if (!sweep_kept(kind, b))
++        expected_overrun = 1'b1;
++    for (longint b = last_block - 1; b >= 0 && !sweep_kept(kind, b); b--)
++      gap++;
++    expected_blocks = SWEEP_LAST_WRITTEN + 1 + int'(last_block > SWEEP_LAST_WRITTEN);
++    stop_in_drop = sweep_kept(kind, current) ? 0 : 1;
++
++    // outcome at the ports
++    release_host();
++    finish_capture(END_STOP, 100, -1);
++    if (last_delivered != expected_blocks)
++      fail($sformatf("sweep: %s: %0d blocks, expected %0d", what, last_delivered,
++                     expected_blocks));
++    else if (last_index[$] != last_block || last_gaps[$] != gap)
++      fail($sformatf("sweep: %s: last block %0d after %0d lost, expected %0d after %0d", what,
++                     last_index[$], last_gaps[$], last_block, gap));
++    if (last_status.last_valid != expected_valid)
++      fail($sformatf("sweep: %s: %0d valid samples in the last block, expected %0d", what,
++                     last_status.last_valid, expected_valid));
++    if (last_status.overrun != expected_overrun)
++      fail($sformatf("sweep: %s: OVERRUN %0d, expected %0d", what, last_status.overrun,
++                     expected_overrun));
++
++    what = $sformatf("sweep run: %s, aim %0d, acted at %0d, opening cycle %0d,", sweep_name[kind],
++                     aim, acted, at_opening);
++    $display("%s %0d edges after the call, %0.3f ns after the CRC check, %0d blocks, %0d valid, %s",
++             what, probe_stop_edge - send_edge, delay, last_delivered, last_status.last_valid,
++             $sformatf("OVERRUN %0d, %0d errors", last_status.overrun,
++                       total_errors() - errors_before));
++    end_drops();
++  endtask
++
++  // Each cycle of the window is tried until a STOP acts in it, the opening cycle included.
++  task automatic test_stop_sweep();
++    longint acted;
++    bit at_opening;
++    int runs;
++    int reached;
++    int opening_runs;
++    int tries;
++    if (!probe_attached) begin
++      fail("the STOP sweep needs its own top, which watches the capture control");
++      return;
++    end
++    for (int kind = 0; kind < 2; kind++) begin
++      runs = 0;
++      reached = 0;
++      opening_runs = 0;
++      for (int aim = -SWEEP_REACH; aim <= SWEEP_REACH; aim++) begin
++        tries = 0;
++        do begin
++          sweep_capture(kind, aim, acted, at_opening);
++          tries++;
++          opening_runs += at_opening;
++        end while (acted != aim && tries < SWEEP_TRIES);
++        runs += tries;
++        reached += (acted == aim);
++      end
++      $display("sweep case: %s, %0d runs, %0d of %0d cycles reached, %0d in the opening cycle",
++               sweep_name[kind], runs, reached, 2 * SWEEP_REACH + 1, opening_runs);
++      if (opening_runs == 0)
++        fail($sformatf("sweep: no STOP acted in the opening cycle of the %s", sweep_name[kind]));
++    end
++    $display("sweep delay: %0.3f to %0.3f ns from the CRC check to the end of the STOP's cycle",
++             sweep_delay_low, sweep_delay_high);
++  endtask
++
    // RESETS
    task automatic expect_no_trigger(int cycles, string what);
      repeat (cycles) begin
-@@ -1575,6 +1917,7 @@
+@@ -1654,6 +2193,8 @@
        "trigger": watchdog_us = 1500;
        "pretrigger": watchdog_us = 3000;
        "resets": watchdog_us = 2500;
 +      "overrun": watchdog_us = 3000;
++      "stop_sweep": watchdog_us = 12000;
        default: watchdog_us = 1500;
      endcase
      fork
-@@ -1600,6 +1943,7 @@
+@@ -1678,6 +2219,8 @@
        "trigger": test_trigger();
        "pretrigger": test_pretrigger();
        "overrun": test_overrun();
 +      "drops": test_drops();
++      "stop_sweep": test_stop_sweep();
        "resets": test_resets();
        "errors": test_errors();
        "ep0": test_ep0();
+--- a/tb/titlis_lac_sweep_tb.sv
++++ b/tb/titlis_lac_sweep_tb.sv
+@@ -0,0 +1,35 @@
++`timescale 1ns / 1ps
++
++module titlis_lac_sweep_tb;
++
++  titlis_lac_tb bench ();
++
++  initial
++    bench.probe_attached = 1'b1;
++
++  // CAPTURE CONTROL
++  // Read between edges, so that each value belongs to the cycle that the next edge ends.
++  always @(negedge bench.sample_clk) begin
++    if (bench.dut.u_capture_ctrl.capture_start) begin
++      bench.probe_openings.delete();
++      bench.probe_kept.delete();
++      bench.probe_stop_edge = -1;
++    end else begin
++      if (bench.dut.u_capture_ctrl.block_open) begin
++        bench.probe_openings.push_back(bench.source.edge_count + 1);
++        bench.probe_kept.push_back(bench.dut.u_packer.block_keep_now);
++      end
++      if (bench.dut.u_capture_ctrl.stop_now && bench.dut.u_capture_ctrl.state == 2'd2
++          && bench.probe_stop_edge < 0) begin
++        bench.probe_stop_edge = bench.source.edge_count + 1;
++        bench.probe_stop_time = $realtime + bench.sample_period / 2.0;
++      end
++    end
++  end
++
++  // CRC CHECK OF A CONFIGURATION PACKET
++  always @(negedge bench.pipe_clk)
++    if (bench.dut.u_bulk_out.commit)
++      bench.probe_check_time = $realtime + 4.0;
++
++endmodule

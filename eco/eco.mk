@@ -139,6 +139,20 @@ signoff-eco: $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory eco-equiv || failed=1; \
 	test $$failed -eq 0
 
+# STOP SWEEP
+# Review row A3: STOPs steered to every cycle from six before to six after the opening of the
+# first dropped block and of the first block after a gap, on the patched RTL from a random start
+# for each seed. The sweep's top watches the capture control, which the sign-off bench may not,
+# so it runs here and not among the sign-off runs.
+STOP_SWEEP_SEEDS = 1 2 3 4
+STOP_SWEEP_DIR = $(ECO_BUILD)/stop-sweep
+STOP_SWEEP = python3 scripts/stop_sweep.py --design $(ECO_DESIGN) --bench tb/titlis_lac_sweep_tb.sv \
+	--top titlis_lac_sweep_tb $(addprefix --model ,$(CELL_MODELS)) --seeds $(STOP_SWEEP_SEEDS) \
+	--simulator "$(PIN) $(SIMULATE_RANDOM_START)"
+.PHONY: eco-stop-sweep
+eco-stop-sweep: $(ECO_SOURCE)/applied
+	$(STOP_SWEEP) --source $(ECO_SOURCE) --out $(STOP_SWEEP_DIR)
+
 # HAND-OFF VIEWS OF BOTH REVISIONS
 views-all: $(FINAL_GDS) $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory views
