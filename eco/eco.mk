@@ -149,9 +149,20 @@ STOP_SWEEP_DIR = $(ECO_BUILD)/stop-sweep
 STOP_SWEEP = python3 scripts/stop_sweep.py --design $(ECO_DESIGN) --bench tb/titlis_lac_sweep_tb.sv \
 	--top titlis_lac_sweep_tb $(addprefix --model ,$(CELL_MODELS)) --seeds $(STOP_SWEEP_SEEDS) \
 	--simulator "$(PIN) $(SIMULATE_RANDOM_START)"
-.PHONY: eco-stop-sweep
+.PHONY: eco-stop-sweep eco-stop-sweep-cases
 eco-stop-sweep: $(ECO_SOURCE)/applied
 	$(STOP_SWEEP) --source $(ECO_SOURCE) --out $(STOP_SWEEP_DIR)
+
+# A copy whose valid_pairs takes the keep decision of the cycle before stop_pad must fail the
+# sweep from every seed, in the runs whose STOP acted in an opening cycle and on their sample
+# count alone.
+STOP_SWEEP_CASE = $(ECO_BUILD)/stop-sweep-case
+eco-stop-sweep-cases: $(ECO_SOURCE)/applied
+	rm -rf $(STOP_SWEEP_CASE)
+	mkdir -p $(STOP_SWEEP_CASE)/source
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(STOP_SWEEP_CASE)/source/
+	patch -s -d $(STOP_SWEEP_CASE)/source -p1 < tests/cases/eco_stop_keep_late.patch
+	$(STOP_SWEEP) --source $(STOP_SWEEP_CASE)/source --out $(STOP_SWEEP_CASE)/runs --expect-failure
 
 # HAND-OFF VIEWS OF BOTH REVISIONS
 views-all: $(FINAL_GDS) $(ECO_FINAL_GDS)
