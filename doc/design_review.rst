@@ -228,8 +228,10 @@ rate (3,733 Mb/s), which are corrected where they stand. The ECO
 revision's bench (``eco/bench.patch``) runs ``test=overrun`` and
 ``test=drops`` for these rows. The two mutants named in E3 and E4 were
 built into the ECO source and both are caught by ``test=overrun``
-(run record *ECO review mutants*). One case stays open: a STOP in the
-exact opening cycle of a dropped block or of the block after a gap (A3).
+(run record *ECO review mutants*). A STOP in the exact opening cycle of a
+dropped block or of the block after a gap (A3) is covered by a sweep of
+STOPs outside the sign-off bench, and the row counts as closed only while
+that sweep passes and its bad copy fails it.
 
 .. list-table::
    :header-rows: 1
@@ -298,15 +300,19 @@ exact opening cycle of a dropped block or of the block after a gap (A3).
      - low
      - The ``block_keep`` register in the ``stop_pad`` cycle, which always
        belongs to the counted block.
-     - Open. No port shows a STOP's exact cycle, because the interface
-       lets a configuration write act a few sample cycles after its CRC
-       check. A case in ``test=drops`` that locked the sample clock to the
-       link clock and timed the STOP from its header hit both opening
-       cycles on the RTL and failed its wrong ``valid_pairs`` select, but
-       in sign-off's netlist simulation from the random start of seed 2
-       the STOP came a cycle early (502 valid samples against 504), so it
-       rested on a delay that nothing fixes and was taken out (run record
-       *Release 1.2*).
+     - ``make eco-stop-sweep``: STOPs steered to each of the 13 cycles
+       from 6 before to 6 after the opening of block 8 (dropped) and of
+       block 10 (after a gap of 2), each capture judged by the cycle in
+       which its STOP acted, seen in the capture control by the sweep's
+       own top. A STOP acts 37.1 to 51.6 ns after the link edge that
+       ends its CRC check. On the patched RTL from random starts 1 to 4
+       every cycle was reached, with 1 to 3 STOPs in each opening cycle.
+       ``make eco-stop-sweep-cases``: the select that takes
+       ``block_keep`` a cycle late fails in every opening-cycle run and
+       in no other (run record *STOP sweep of review row A3*). Closed
+       only while the sweep passes and the bad copy fails it. Not run on
+       the netlists. Two earlier cases rested on a fixed delay from the
+       STOP's header and were taken out (run record *Release 1.2*).
    * - A4
      - What ENDING waits for when the padded block is dropped.
      - low

@@ -1509,7 +1509,14 @@ byte rather than predicting the drop pattern.
 - Room returning in the middle of a dropped block: the block stays
   dropped and the next one is written.
 - STOP while a dropped block is open, in the cycle in which a dropped block
-  opens, and in the cycle in which the block after a gap opens.
+  opens, and in the cycle in which the block after a gap opens. A STOP acts
+  a few sample cycles after its CRC check, so the two opening cycles are
+  reached by a sweep that steers STOPs to every cycle around each opening
+  and judges each capture by the cycle in which its STOP acted. Only a top
+  that watches the capture control sees that cycle, so the sweep runs
+  outside the sign-off bench, from several random starts. A
+  ``valid_pairs`` select that takes ``block_keep`` a cycle late must fail
+  it.
 - LENGTH reached with blocks dropped, the LENGTH's last block dropped
   included: end reason LENGTH, full count, trailing loss from the status.
 - ``sample_rst_n`` while blocks are dropped, 19 ns and 60 ns after ``t0``

@@ -101,11 +101,11 @@ Open points, each with its reason:
   start converges in one cycle; the four-state run does not arm the trigger (review row P1).
 - The clock balance works at the slow corner; hold at the fast corner is read again after the
   routed balance but is not balanced itself.
-- In the ECO revision's bench, a STOP in the exact opening cycle of a dropped block, or of the
-  first block after a gap, is not aimed at (review row A3 in `doc/design_review.rst`). A case
-  that timed the STOP from its header passed on the RTL but failed in sign-off's netlist
-  simulation from one random start, because the interface does not fix that delay; it was
-  taken out (`runs/release_1_2.rst`).
+- A STOP in the exact opening cycle of a dropped block, or of the first block after a gap, is
+  covered by a sweep on the ECO revision's RTL from random starts (`make eco-stop-sweep`,
+  review row A3 in `doc/design_review.rst`, `runs/a3_sweep.rst`). Sign-off's bench and its
+  netlist simulations do not run it, because the sweep watches the capture control from its
+  own top.
 - The new single-cycle link drops in `test=link` fail the old link layer at two of their
   sixteen offsets, with seed 1; other seeds were not run by hand.
 - Density rules are not checked. The kit's extra DRC rules were not run on release 1.2; they
@@ -135,6 +135,7 @@ The test command is `make ci` (run by `.ci/run`).
 | `make path-table`, `make path-table-cases` | the worst setup paths per clock and the worst hold path of a sign-off run (`REVISION_SIGNOFF`), with stage counts and SRAM row crossings, as an RST table for the run record; the cases show it failing on a folder without its timing section and on a cut report line |
 | `make scan-sim`, `make xsim` | scan shift through every chain, four-state reset simulation |
 | `make release-equiv`, `make release-equiv-cases` | the synthesized netlist of the RTL against release 1.1's RTL with clock gates read as enables, and a copy with a narrowed enable that must fail |
+| `make eco-stop-sweep`, `make eco-stop-sweep-cases` | STOPs steered to every cycle around two block openings of the ECO revision's RTL from four random starts, and a copy whose `valid_pairs` takes the keep decision a cycle late, which must fail it (under a minute each on four cores, outside CI) |
 | `make model`, `make mutant-proofs` | the two protocol models and the mutant proofs (outside CI) |
 
 `build/` holds every result and is not committed; it may be a link to a larger disk.
