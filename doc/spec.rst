@@ -1290,9 +1290,9 @@ Layers and checks
 A metal-only change may touch Metal1 to Metal5 and Via1 to Via4. Metal1
 is needed because the spares' pins and tie wiring are on it. TopVia1,
 TopMetal1, the grid, every cell and the fill stay as they are. The
-metal-only build's sign-off configuration keeps ``base_layers`` with these
-layers in ``[frozen]``, besides ports, pins, pin order, outline and clock
-tree, and counts 0 cells added and 0 moved.
+metal-only build's sign-off configuration keeps ``base_layers`` and the
+layers TopVia1 and TopMetal1 in ``[frozen]``, besides ports, pins, pin
+order, outline and clock tree, and counts 0 cells added and 0 moved.
 
 The equivalence job sets the unused spares aside after a structural check
 of their tied inputs and open outputs, and renames each spare flop that

@@ -70,23 +70,23 @@ include eco/remap.mk
 
 # LAYOUT
 # The edits on the base revision's final database, then the timing ECO and the final stage of
-# the flow, as a flow variant of its own. The revision wires free spares of a cell's type within
-# reach first and adds the rest, on every layer. ECO_VARIANT=metal builds the same change in
-# metal alone, from the spare pool and the gates that the change leaves unused (specification,
-# ECO revision).
-ECO_VARIANT ?= fallback
+# the flow, as a flow variant of its own. The revision is built in metal alone, from the spare
+# pool and the gates that the change leaves unused. ECO_VARIANT=fallback builds the same change
+# on every layer, wiring free spares of a cell's type within reach first and adding the rest
+# (specification, ECO readiness).
+ECO_VARIANT ?= metal
 ifeq ($(ECO_VARIANT),metal)
-ECO_FLOW_VARIANT = eco_metal
+ECO_FLOW_VARIANT = eco
 ECO_SPARES = only
 ECO_APPLIED_EDITS = $(ECO_SPARE_EDITS)
 ECO_TIMING = eco/spare_timing.tcl
-ECO_CONFIG = signoff/$(ECO_TOP)_metal.toml
+ECO_CONFIG = signoff/$(ECO_TOP).toml
 else
-ECO_FLOW_VARIANT = eco
+ECO_FLOW_VARIANT = eco_fallback
 ECO_SPARES = first
 ECO_APPLIED_EDITS = $(ECO_EDITS)
 ECO_TIMING = eco/timing.tcl
-ECO_CONFIG = signoff/$(ECO_TOP).toml
+ECO_CONFIG = signoff/$(ECO_TOP)_fallback.toml
 endif
 ECO_SPARE_REACH = 60
 ECO_APPLY_ENV = ECO_START_DB=$(abspath $(PLACE_RESULTS)/6_final.odb) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \

@@ -1,6 +1,6 @@
-# The ECO revision: the overrun change of the specification's ECO revision section on the base
-# revision's final layout, wired on free spares of each cell's type within reach first and on
-# added cells for the rest, on every layer. Same limits, outline and pin map.
+# The ECO revision: the overrun change of the specification's ECO revision section, wired in
+# metal and via layers from the spare pool and the gates that the change leaves unused in the
+# base revision's final layout. Same limits, outline, pin map and base layers.
 include = ["signoff/titlis_lac.limits.toml", "signoff/titlis_lac.power.toml", "signoff/titlis_lac_eco.common.toml"]
 name = "titlis_lac_eco"
 design = "eco/design.json"
@@ -12,17 +12,23 @@ def = "build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.def"
 gds = "build/place/results/ihp-sg13g2/titlis_lac/eco/6_final.gds"
 
 # FROZEN
-# The lost-block counter's flops are spare flops, already sinks of the tree.
+# The base revision's final layout is the start. The lost-block counter's flops are spare
+# flops that are already sinks of the tree and links of the chains, so the tree stays whole.
+# Only the signal layers Metal1 to Metal5 and the vias between them may change, so the grid's
+# layers are frozen besides the base layers.
 [frozen]
 start = "build/place/results/ihp-sg13g2/titlis_lac/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO revision keeps the base revision's ports, pins, outline and clock tree"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "a metal-only change on the base revision's base layers: the spares' tie nets and pins are on Metal1, and the router reaches Metal5; TopVia1, TopMetal1 and the grid stay"
 
 # ECO TARGETS
+# The specification allows 150 added and 300 moved cells; a change in metal alone adds and
+# moves none.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 0

@@ -1,0 +1,27 @@
+# The fallback of the ECO revision: the same overrun change on every layer, wired on free spares
+# of each cell's type within reach first and on added cells for the rest.
+include = ["signoff/titlis_lac.limits.toml", "signoff/titlis_lac.power.toml", "signoff/titlis_lac_eco.common.toml"]
+name = "titlis_lac_eco_fallback"
+design = "eco/design.json"
+
+# FILES
+[files]
+synth = "build/eco/synth/titlis_lac.v"
+def = "build/place/results/ihp-sg13g2/titlis_lac/eco_fallback/6_final.def"
+gds = "build/place/results/ihp-sg13g2/titlis_lac/eco_fallback/6_final.gds"
+
+# FROZEN
+# The lost-block counter's flops are spare flops, already sinks of the tree.
+[frozen]
+start = "build/place/results/ihp-sg13g2/titlis_lac/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO revision keeps the base revision's ports, pins, outline and clock tree"
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 300

@@ -1,33 +1,0 @@
-# The metal-only build of the ECO revision: the same overrun change, wired in metal and via
-# layers from the spare pool and the gates that the change leaves unused in the base
-# revision's final layout. Same limits, outline, pin map and base layers.
-include = ["signoff/titlis_lac.limits.toml", "signoff/titlis_lac.power.toml", "signoff/titlis_lac_eco.common.toml"]
-name = "titlis_lac_eco_metal"
-design = "eco/design.json"
-
-# FILES
-[files]
-synth = "build/eco/synth/titlis_lac.v"
-def = "build/place/results/ihp-sg13g2/titlis_lac/eco_metal/6_final.def"
-gds = "build/place/results/ihp-sg13g2/titlis_lac/eco_metal/6_final.gds"
-
-# FROZEN
-# The base revision's final layout is the start. The lost-block counter's flops are spare
-# flops that are already sinks of the tree and links of the chains, so the tree stays whole.
-# Only the signal layers Metal1 to Metal5 and the vias between them may change.
-[frozen]
-start = "build/place/results/ihp-sg13g2/titlis_lac/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "a metal-only change on the base revision's base layers: the spares' tie nets and pins are on Metal1, and the router reaches Metal5; TopVia1, TopMetal1 and the grid stay"
-
-# ECO TARGETS
-# The specification allows 150 added and 300 moved cells; a change in metal alone adds and
-# moves none.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
