@@ -524,10 +524,11 @@ stands.
        build is tried. The pool also takes the free sites beside the write
        logic, so that ECO's cells land farther away.
      - high
-     - The ECO revision wires free spares of each cell's type within 60 um
-       before it adds a cell, and is built and signed off first.
-     - ``make signoff-eco`` on the base with the pool, with its added and
-       moved counts in the run record *Release 1.3*.
+     - The fallback wires free spares of each cell's type within 60 um
+       before it adds a cell, and was built and signed off before the
+       metal-only build. Both stay buildable.
+     - ``make signoff-eco ECO_VARIANT=fallback`` on the base with the pool,
+       with its added and moved counts in the run record *Release 1.3*.
    * - S4
      - Spare flops are registers that the RTL lacks, and in the ECO the
        counter's registers are spares under pool names.

@@ -1234,8 +1234,9 @@ channel slice 0, 57 in channel slice 1, 19 in channel slice 2, 63 in
 south slice 2 and 13 in south slice 3, and the nearest free spares lay a
 median 58 um and at most 724 um from them. The worst setup slack was
 -11.4 ns at the slow corner before repair. The trials that followed are
-given in the run record *Release 1.3*. The pool above is the last of
-them.
+given in the run record *Release 1.3*. The pool above is the one of the
+fifth trial, and with the timed mapping of the sixth the change met
+timing in metal alone.
 
 ECO stage
 ---------
@@ -1246,12 +1247,16 @@ netlist and the patched RTL's netlist. Spares are found by name
 (``spare_*``) and taken as free only if every data input is on a tie net
 and no output is read. ``ECO_SPARES`` selects one of three ways.
 
-- ``only`` (``make eco-gds ECO_VARIANT=metal``) builds the change in metal
+- ``only`` (the ECO revision, ``make eco-gds``) builds the change in metal
   alone. The edits are first mapped onto the ten logic types
   (``scripts/eco_remap.py``), and the mapping is checked against the edits
-  with random vectors.
-- ``first`` (the ECO revision) wires a free spare of the cell's type where
-  one stands within 60 um of the cell's first place, and adds the rest.
+  with random vectors. The mapping is timed. It takes the latest arrival
+  at each existing net that the change reads and the required time at
+  each pin it drives from the base layout at the slow corner, so that late
+  sources pass few gates.
+- ``first`` (the fallback, ``make eco-gds ECO_VARIANT=fallback``) wires a
+  free spare of the cell's type where one stands within 60 um of the
+  cell's first place, and adds the rest on every layer.
 - ``none`` adds every cell, as in release 1.2.
 
 The assignment works in this order.
@@ -1274,15 +1279,17 @@ The assignment works in this order.
    left, the metal-only stage stops with the band and type named.
 
 Timing is repaired by wiring alone in metal-only mode
-(``eco/spare_timing.tcl``). In each of up to four rounds the routed wires
+(``eco/spare_timing.tcl``). In each of up to ten rounds the routed wires
 are extracted, every path within 0.15 ns of failing setup at the slow
-corner has its slowest ECO stage fixed, and every register input that
-misses hold at the fast corner gets a spare delay cell. A weak gate hands
-its function to a free spare of a larger drive within 40 um. Failing
-that, a net that spans more than 80 um gets a spare buffer within 60 um of
-its driver. The changed nets are routed again after each round, and fast
-hold is read again on the new wires. In the ECO revision repair may add
-and size cells, as in release 1.2.
+corner has its slowest ECO stage mended if that stage takes 0.4 ns or
+more, and every register input that misses hold at the fast corner gets a
+spare delay cell. When no such stage is left while setup is short of
+0.1 ns, the floor drops to 0.25 ns and then 0.15 ns. A weak gate hands its
+function to a free spare of a larger drive within 40 um. Failing that, a
+net that spans more than 80 um and is not driven by a buffer gets a spare
+buffer within 60 um of its driver. The changed nets are routed again after
+each round, and fast hold is read again on the new wires. In the fallback
+repair may add and size cells, as in release 1.2.
 
 Layers and checks
 -----------------
