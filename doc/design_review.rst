@@ -525,8 +525,8 @@ stands.
        logic, so that ECO's cells land farther away.
      - high
      - The fallback wires free spares of each cell's type within 60 um
-       before it adds a cell, and was built and signed off before the
-       metal-only build. Both stay buildable.
+       before it adds a cell. It was built on each trial base before the
+       metal-only build, and ``make signoff`` signs off both.
      - ``make signoff-eco ECO_VARIANT=fallback`` on the base with the pool,
        with its added and moved counts in the run record *Release 1.3*.
    * - S4
