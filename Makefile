@@ -262,14 +262,15 @@ views-cases: $(VIEWS_REFERENCE) $(BUILD)/views/$(TOP)/$(TOP).v
 # SIGN-OFF
 # From a clean checkout: both revisions to GDS, the feed points for static IR drop, the sign-off
 # command on each, the project's own checks of what the command does not measure, and the
-# hand-off views. Every part runs, and the target fails if any did. SIGNOFF_ARGS=--record
+# hand-off views. The ECO revision's fallback is signed off ahead of it, and the ECO's own cases
+# run on the layouts. Every part runs, and the target fails if any did. SIGNOFF_ARGS=--record
 # renews the run record.
 SIGNOFF_DIR = $(BUILD)/signoff-full
 SIGNOFF_ARGS ?=
 LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
-.PHONY: signoff-base signoff-eco views-all
+.PHONY: signoff-base signoff-eco signoff-eco-fallback eco-cases views-all
 signoff:
-	scripts/run_checks.sh signoff-base signoff-eco views-all
+	scripts/run_checks.sh signoff-base signoff-eco-fallback signoff-eco eco-cases views-all
 
 signoff-base: $(FINAL_GDS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/titlis_lac.power.toml
@@ -440,7 +441,8 @@ $(BUILD)/stamps/early.passed: $(BUILD)/stamps/early.sum
 # CONTINUOUS INTEGRATION
 # The lock, the bench with its coverage and mutants, then the flow through placement with its checks.
 FUNCTION_DIR = $(BUILD)/ci/function
-CI_TARGETS = function release-equiv gate-copy-cases place place-check equiv early xsim
+CI_TARGETS = function release-equiv gate-copy-cases eco-remap-cases eco-stop-sweep eco-stop-sweep-cases \
+	place place-check equiv early xsim
 .PHONY: ci check-tools function model
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)

@@ -643,6 +643,9 @@ if {$spare_mode ne "none"} {
         puts "ECO: refinement round $round moved $moved gates"
         if {!$moved} break
     }
+    set wired_list [open $::env(RESULTS_DIR)/eco_cells.txt w]
+    dict for {name inst} $added { puts $wired_list [$inst getName] }
+    close $wired_list
     dict for {name inst} $added {
         if {[dict exists $spare_of $name] || [dict exists $added_in_database [$inst getName]]} continue
         puts $rewired [format "%s on spare %s at %.1f %.1f" $name [$inst getName] \

@@ -208,6 +208,13 @@ eco-stop-sweep-cases: $(ECO_SOURCE)/applied
 	patch -s -d $(STOP_SWEEP_CASE)/source -p1 < tests/cases/eco_stop_keep_late.patch
 	$(STOP_SWEEP) --source $(STOP_SWEEP_CASE)/source --out $(STOP_SWEEP_CASE)/runs --expect-failure
 
+# THE FALLBACK AND THE ECO'S OWN CASES
+signoff-eco-fallback:
+	$(MAKE) --no-print-directory signoff-eco ECO_VARIANT=fallback
+
+eco-cases:
+	scripts/run_checks.sh eco-remap-cases eco-spare-cases eco-stop-sweep eco-stop-sweep-cases
+
 # HAND-OFF VIEWS OF BOTH REVISIONS
 views-all: $(FINAL_GDS) $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory views

@@ -64,11 +64,12 @@ set stronger {
     sg13g2_a21oi_1 sg13g2_a21oi_2
 }
 set swap_reach [expr {40 * $units}]
+set move_gain [expr {20 * $units}]
 set free [dict create]
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![string match spare_* [$inst getName]] || ![is_free $inst]} continue
-    if {$master_name in $repair_buffers || $master_name eq $hold_cell || $master_name in [dict values $stronger]} {
+    if {![[$inst getMaster] isSequential] && ![string match sg13g2_tie* $master_name]} {
         dict lappend free $master_name $inst
     }
 }
@@ -178,9 +179,27 @@ proc buffer_net {net} {
     return 1
 }
 
-# SWAPS
-# A weak gate hands its function to a free spare of the same type and a larger drive within
-# reach, and is left with its inputs tied and its output open.
+# MOVES AND SWAPS
+# A gate on a slow stage hands its function to a free spare of its type or of a larger drive in
+# its band, where that shortens the wires on its pins by 20 um or more, a larger drive counting
+# 40 um in its favour. The gate is left with its inputs tied and its output open.
+proc wire_cost {inst place} {
+    set cost 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$iterm isInputSignal]} {
+            set source [driver_place $net]
+            if {$source ne ""} { incr cost [distance $place $source] }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $inst} { incr cost [distance $place [centre [$load getInst]]] }
+            }
+        }
+    }
+    return $cost
+}
+
 proc swap_driver {net} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -189,15 +208,29 @@ proc swap_driver {net} {
     if {$driver eq ""} { return 0 }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
-    if {![dict exists $::stronger $master_name]} { return 0 }
+    if {[[$inst getMaster] isSequential] || ![dict exists $::free $master_name] && ![dict exists $::stronger $master_name]} { return 0 }
     set place [centre $inst]
-    set bigger [take_spare [list [dict get $::stronger $master_name]] $place]
-    if {$bigger eq ""} { return 0 }
-    if {[distance [centre $bigger] $place] > $::swap_reach} {
-        dict lappend ::free [[$bigger getMaster] getName] $bigger
-        $bigger setDoNotTouch 1
-        return 0
+    set types [list $master_name]
+    if {[dict exists $::stronger $master_name]} { lappend types [dict get $::stronger $master_name] }
+    set best ""
+    set best_cost [expr {[wire_cost $inst $place] - $::move_gain}]
+    foreach type $types {
+        if {![dict exists $::free $type]} continue
+        set bonus [expr {$type eq $master_name ? 0 : $::swap_reach}]
+        foreach candidate [dict get $::free $type] {
+            if {[band_at [centre $candidate]] ne [band_at $place]} continue
+            set cost [expr {[wire_cost $inst [centre $candidate]] - $bonus}]
+            if {$cost < $best_cost} {
+                set best $candidate
+                set best_cost $cost
+            }
+        }
     }
+    if {$best eq ""} { return 0 }
+    set bigger $best
+    dict set ::free [[$bigger getMaster] getName] \
+        [lsearch -all -inline -not -exact [dict get $::free [[$bigger getMaster] getName]] $bigger]
+    $bigger setDoNotTouch 0
     foreach iterm [$bigger getITerms] {
         set old [$iterm getNet]
         if {$old ne "NULL" && ![$old isSpecial]} {
@@ -218,7 +251,8 @@ proc swap_driver {net} {
             dict set ::changed [$tie getName] $tie
         }
     }
-    puts $::log [format "swap %s (%s) to %s (%s), %.1f um away" [$inst getName] $master_name \
+    dict set ::eco_cells [$bigger getName] 1
+    puts $::log [format "move %s (%s) to %s (%s), %.1f um away" [$inst getName] $master_name \
         [$bigger getName] [[$bigger getMaster] getName] [expr {double([distance [centre $bigger] $place]) / $::units}]]
     return 1
 }
@@ -257,10 +291,17 @@ proc delay_pin {iterm} {
 }
 
 # The nets of a path that the ECO drew, with the delay from each driver's input to the next
-# cell's input: the driver's own delay and its wire.
+# cell's input: the driver's own delay and its wire. The ECO's cells are the spares in use and
+# the gates it wired again, as the ECO stage lists them.
+set eco_cells [dict create]
+set listing [open $::env(RESULTS_DIR)/eco_cells.txt]
+foreach name [split [string trim [read $listing]] "\n"] { dict set eco_cells $name 1 }
+close $listing
+if {![dict size $eco_cells]} { error "ECO: the ECO stage listed no cell" }
 proc eco_net {net} {
     foreach iterm [$net getITerms] {
-        if {[string match spare_* [[$iterm getInst] getName]]} { return 1 }
+        set name [[$iterm getInst] getName]
+        if {[string match spare_* $name] || [dict exists $::eco_cells $name]} { return 1 }
     }
     return 0
 }
