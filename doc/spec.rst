@@ -1202,8 +1202,10 @@ built. It finds its places by query and names no coordinate.
 
 The write kit's mix follows the trial ECO below, at about twice the cells
 of each type that the trial's gates took. Every input of a spare gate is
-tied low, at most six pins on one ``tielo``, which leaves room under the
-fanout limit of eight for the gates that a change frees. Spare gates and
+tied low, at most seven pins on one ``tielo``, which leaves a pin under the
+fanout limit of eight, and each spare that a change wires frees its own
+pins for the gates that the change leaves unused. Six pins a tie cell put
+the placed design 0.04 points over the floorplan's 52%. Spare gates and
 tie cells are ``dont_touch``, so repair leaves them alone. Their outputs
 stay open, and they get no antenna diode, since an open output and a short
 tie net carry no antenna charge.

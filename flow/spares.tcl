@@ -33,7 +33,7 @@ set write_flops 3
 set general_flops 1
 set flop_cell sg13g2_sdfrbpq_1
 set tie_cell sg13g2_tielo
-set tie_fanout 6
+set tie_fanout 7
 set slices 8
 
 # BANDS AND SLICES
@@ -165,8 +165,8 @@ foreach {pattern count} $write_clusters {
 }
 
 # SPARE CELLS
-# Every input is tied low, at most six pins a tie cell, which leaves room under the fanout
-# limit of eight for the gates that an ECO frees. The gates are dont_touch, so that repair
+# Every input is tied low, at most seven pins a tie cell, which leaves a pin under the fanout
+# limit of eight; each spare that an ECO wires frees its own for the gates the ECO leaves unused. The gates are dont_touch, so that repair
 # leaves them alone; the flops are left free, because the tree builder stops on a dont_touch
 # sink. Flops join their domain's clock, reset and scan enable, and the chains pick them up.
 set scan_enable [[$block findBTerm scan_en] getNet]
