@@ -16,7 +16,12 @@ REMAP_SYNTHESIZE = $(PIN) gatesyn tools/gatesyn/remap.tcl
 LAYOUT_EXE = /usr/local/bin/laypnr
 
 # EQUIVALENCE
+# SPARE_MAP in the environment names the spare flops in use and their registers.
 EQUIVALENCE = $(PIN) tools/eqcheck/run.sh
+
+# Passes on a log whose run found a difference or gave up its search, with one of the given
+# registers among its suspects, and fails on a pass, a refused input or a crash.
+EQUIVALENCE_DIFFERED = tools/eqcheck/differed.sh
 
 # SIMULATION
 # poppy runs the project's own four-state testbenches, given the run's folder first.
@@ -26,5 +31,5 @@ SIMULATE = tools/poppy/sim.sh
 # Stamps and the CI's tool check name these through the variables alone.
 SYNTH_INPUTS = tools/gatesyn/synth.tcl
 REMAP_INPUTS = tools/gatesyn/remap.tcl
-EQUIVALENCE_INPUTS = tools/eqcheck/run.sh
+EQUIVALENCE_INPUTS = tools/eqcheck/run.sh scripts/spare_netlist.py
 TOOL_COMMANDS = gatesyn laypnr eqcheck poppy

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh OUT_DIR NETLIST STAGES_DIR RTL_FILES...
+# usage: [SPARE_MAP=FILE] run.sh OUT_DIR NETLIST STAGES_DIR RTL_FILES...
 set -eu
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -17,7 +17,13 @@ gatesyn ref --top titlis_lac --lib "$cells" --lib "$sram" --remove-port scan_out
     --findings "$out/reference/findings.txt" -o "$out/reference/titlis_lac.v" "$@"
 
 # LAYOUT NETLIST
-python3 - "$netlist" "$out/layout/titlis_lac.v" <<'STRIP'
+# The spare pool has no counterpart in the RTL, so unused spares are set aside once they pass
+# their structural check, and spare flops in use take their registers' names from SPARE_MAP.
+python3 scripts/spare_netlist.py "$netlist" --out "$out/layout/titlis_lac.v" ${SPARE_MAP:+--map "$SPARE_MAP"} \
+    --liberty "$cells" --liberty "$sram" > "$out/layout/spares.txt" \
+    || { cat "$out/layout/spares.txt"; exit 1; }
+cat "$out/layout/spares.txt"
+python3 - "$out/layout/titlis_lac.v" "$out/layout/titlis_lac.v" <<'STRIP'
 import re, sys
 text = open(sys.argv[1]).read()
 head, rest = text.split(");", 1)
