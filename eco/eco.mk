@@ -105,16 +105,18 @@ $(ECO_FINAL_GDS): $(ECO_TIMED)
 
 # EQUIVALENCE
 # The ECO's final netlist, scan stitched, against the patched RTL, as the CI job does for the
-# base revision's placed netlist.
+# base revision's placed netlist. The spare flops in use take the names of their registers
+# from the map that the ECO stage writes beside its results.
 ECO_EQUIV_DIR = $(ECO_BUILD)/equiv
+ECO_SPARE_MAP ?= $(ECO_RESULTS)/spare_map.txt
 eco-equiv: $(ECO_EQUIV_DIR)/passed
 
 $(ECO_EQUIV_DIR)/inputs.sum: $(ECO_FINAL_GDS) FORCE
-	$(call stamp,$(ECO_FINAL_NETLIST) $(ECO_RTL_FILES) $(EQUIVALENCE_INPUTS))
+	$(call stamp,$(ECO_FINAL_NETLIST) $(ECO_SPARE_MAP) $(ECO_RTL_FILES) $(EQUIVALENCE_INPUTS))
 
 $(ECO_EQUIV_DIR)/passed: $(ECO_EQUIV_DIR)/inputs.sum
 	rm -f $@
-	$(EQUIVALENCE) $(ECO_EQUIV_DIR)/run $(ECO_FINAL_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_RTL_FILES)
+	SPARE_MAP=$(ECO_SPARE_MAP) $(EQUIVALENCE) $(ECO_EQUIV_DIR)/run $(ECO_FINAL_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_RTL_FILES)
 	touch $@
 
 # SIGN-OFF OF THE ECO REVISION
