@@ -107,8 +107,11 @@ eco-gds: $(ECO_FINAL_GDS)
 $(ECO_STAMPS)-apply.sum: $(ECO_APPLIED_EDITS) FORCE
 	$(call stamp,$(ECO_APPLIED_EDITS) $(PLACE_RESULTS)/6_final.odb eco/apply.tcl eco/eco.mk flow/route.mk tools/tools.mk,$(ECO_VARIANT) $(ECO_SPARE_REACH) $(ECO_SPARE_WITHHOLD))
 
+# Each stage removes its own outputs alone, so that later stages whose inputs come out the
+# same stay valid.
 $(ECO_ROUTED): $(ECO_STAMPS)-apply.sum
-	rm -rf $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/5_route* $(ECO_RESULTS)/5_eco* $(ECO_RESULTS)/scan_chains.txt \
+		$(ECO_RESULTS)/spare_map.txt $(ECO_RESULTS)/eco_cells.txt
 	mkdir -p $(ECO_RESULTS)
 	cp $(PLACE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ECO_APPLY_ENV) ECO_EDITS=$(abspath $(ECO_APPLIED_EDITS)) ECO_SPARES=$(ECO_SPARES) \

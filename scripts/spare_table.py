@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--eco", help="an ECO revision's final DEF: count the spares it wired")
     parser.add_argument("--map", help="the ECO stage's map of used spare flops")
+    parser.add_argument("--markdown", action="store_true", help="a Markdown table instead of an RST list table")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -124,6 +125,12 @@ def main():
                                for band in bands))
     rows_out.append(total)
 
+    if args.markdown:
+        print("| " + " | ".join(header) + " |")
+        print("|" + "---|" * len(header))
+        for row in rows_out:
+            print("| " + " | ".join(cell.replace("``", "`") for cell in row) + " |")
+        return 0
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
