@@ -1645,6 +1645,15 @@ copies of the clock structure take no part. Sign-off counts 147 cells
 added, 2 moved, 70 removed and 12 resized, within the targets of 150 and
 300, with three cells in hand.
 
+Release 1.3 adds no cell. The timed mapping gives 149 gates of the spare
+types and the counter's 8 flops. The ECO stage puts the flops on spare
+flops, 131 gates on pool spares and 18 on gates that the change left
+unused (69 were freed before the gates were wired and 72 stay unused at
+the end, tied off in place). Repair then wires 13 spare buffers and moves
+7 gates to spares of a larger drive, and needs no delay cell. The
+fallback on the same base puts 74 gates on spares and adds 64, and its
+repair adds 3 more.
+
 Tests
 -----
 

@@ -34,6 +34,9 @@ set general_flops 1
 set flop_cell sg13g2_sdfrbpq_1
 set tie_cell sg13g2_tielo
 set tie_fanout 7
+# With seven in the north band, sign-off's extraction read one routed tie net there as partial,
+# so the north band keeps six.
+set north_tie_fanout 6
 set slices 8
 
 # BANDS AND SLICES
@@ -217,7 +220,7 @@ foreach cluster $clusters {
             } elseif {$flop && $pin eq "SCD"} {
                 continue
             } else {
-                if {$tie_load >= $tie_fanout} {
+                if {$tie_load >= ($band eq "north" ? $north_tie_fanout : $tie_fanout)} {
                     set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${prefix}_tie_$ties]
                     $tie setLocation $x [expr {$cy + ($row - 2) * $row_height}]
                     $tie setPlacementStatus PLACED
