@@ -1,2 +1,1 @@
-/^ wire spare_north_0_general_low_56;$/a\
- assign spare_north_0_general_low_56 = 1'b0;
+0,/^ wire \(spare_[a-z0-9_]*_low_[0-9]*\);$/s//&\n assign \1 = 1'b0;/
