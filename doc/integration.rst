@@ -346,6 +346,33 @@ driver. Lines of that run:
    FAIL  tests/cases/handoff_not_standalone.sdc at fast: READBACK FAILED: Error 115: handoff_not_standalone.sdc
          line 6, library 'sg13g2_stdcell_slow_1p08V_125C' not found.
 
+Clock insertion of release 1.3
+------------------------------
+
+Release 1.3 adds 51 spare flops to the trees' sinks and moves the cells
+beside the spare clusters, which changes the base revision's insertion
+delay by up to 0.07 ns at the slow corner. The chip's clock tree must
+balance against these figures, the first entries of the base revision's
+Liberty views from the fresh build of release 1.3, at the smallest slew
+and load, in the same form as below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28
+
+   * - Corner
+     - ``sample_clk`` insertion, min and max (ns)
+     - ``pipe_clk`` insertion, min and max (ns)
+   * - slow
+     - 1.116, 1.348
+     - 1.117, 1.330
+   * - typ
+     - 0.690, 0.841
+     - 0.692, 0.832
+   * - fast
+     - 0.457, 0.573
+     - 0.458, 0.548
+
 Clock insertion of release 1.2
 ------------------------------
 

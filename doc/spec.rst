@@ -1205,7 +1205,9 @@ of each type that the trial's gates took. Every input of a spare gate is
 tied low, at most seven pins on one ``tielo``, which leaves a pin under the
 fanout limit of eight, and each spare that a change wires frees its own
 pins for the gates that the change leaves unused. Six pins a tie cell put
-the placed design 0.04 points over the floorplan's 52%. Spare gates and
+the placed design 0.04 points over the floorplan's 52%. The north band
+keeps six, because with seven sign-off's extraction read one of its routed
+tie nets as partial (run record *Release 1.3*). Spare gates and
 tie cells are ``dont_touch``, so repair leaves them alone. Their outputs
 stay open, and they get no antenna diode, since an open output and a short
 tie net carry no antenna charge.
@@ -1219,8 +1221,9 @@ registers, and the scan stitch puts them on the chains of their domain.
 Their D input is tied low, so in functional mode they hold zero after one
 clock.
 
-On release 1.3's base layout the pool holds 810 gates, 51 flops and 312
-tie cells in 33 clusters, 11,208 um2 or 0.44% of the core. The routed
+On release 1.3's base layout the pool holds 810 gates, 51 flops and 278
+tie cells in 33 clusters, about 13,200 um2 with the tie cells or 0.52% of
+the core. The routed
 utilization check allows 54%, about 39,000 um2 above release 1.2's
 layout.
 

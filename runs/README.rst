@@ -10,31 +10,42 @@ global route on Metal2 to Metal5, a trial one before routing. DRC counts the
 router's markers. Area counts standard cells without fill, and the
 eight SRAMs (770,133 um2) apart. The ECO rows route only the changed nets, whose global
 route overflow is not read. In the fresh runs WNS per clock comes from
-``scripts/clock_slack.tcl`` on sign-off's parasitics and counts recovery checks too.
+``scripts/clock_slack.tcl`` on sign-off's parasitics and counts recovery checks too. The
+metal-only trials of release 1.3 give the ECO stage's own slack after its repair, worst over
+all path groups, in the sample_clk column (for T1, which had no repair, before it).
 
-=========================  ==================  ===================  =================  ========  =========  ========  =======  ===============  ===================
-Run                        Stage reached       WNS sample_clk (ns)  WNS pipe_clk (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cell area (um2)  Record
-=========================  ==================  ===================  =================  ========  =========  ========  =======  ===============  ===================
-placement, free placer     detailed placement  0.695                -0.127             -0.698    not read   36,610    not run  not read         trial_placement.rst
-placement, middle region   timing repair       1.681                0.550              0.000     0.392      4,475     not run  452,569          trial_placement.rst
-placement, units in bands  timing repair       1.338                1.311              0.000     0.326      17        not run  504,640          congestion.rst
-sign-off run 1             GDS, sign-off       not read             not read           0.000     0.034      0         0        538,775          route_signoff.rst
-sign-off run 2             GDS, sign-off       not read             not read           0.000     0.075      0         0        570,585          route_signoff.rst
-sign-off run 3             GDS, sign-off       not read             not read           0.000     0.045      0         0        544,732          route_signoff.rst
-sign-off run 4             GDS, sign-off       0.705                0.866              0.000     0.032      0         0        553,432          route_signoff.rst
-sign-off run 5             GDS, sign-off       0.330                0.608              0.000     0.032      0         0        544,041          route_signoff.rst
-sign-off run 6             GDS, sign-off       -0.052               0.505              -0.052    0.054      0         0        544,090          route_signoff.rst
-timing ECO on run 6        GDS, sign-off       0.413                0.505              0.000     0.054      0         0        544,091          eco_timing.rst
-data slew limit 0.75 ns    GDS, part sign-off  0.982                0.588              0.000     0.048      0         0        569,025          drivers_on_long_nets.rst
-scan_en timed, fresh run   GDS, sign-off       0.747                0.461              0.000     0.028      0         0        567,553          closure.rst
-ECO, flops far from leaf   GDS, part sign-off  -0.050               not read           -0.081    not read   not read  0        not read         eco_layout.rst
-ECO, fresh clone           GDS, sign-off       0.265                0.461              0.000     0.036      not read  0        568,588          eco_layout.rst
-link fix, base rebuild     GDS, sign-off       0.499                0.623              0.000     0.064      0         0        571,899          link_fix.rst
-ECO on a buf_1 leaf        GDS, sign-off       not read             not read           0.000     0.064      not read  0        573,010          link_fix.rst
-release 1.1, fresh clone   GDS, sign-off       0.499                0.623              0.000     0.064      0         0        571,899          link_fix.rst
-ECO, release 1.1           GDS, sign-off       0.460                0.620              0.000     0.064      not read  0        572,997          link_fix.rst
+=========================  ==================  ===================  =================  ========  =========  ========  ========  ===============  ========================
+Run                        Stage reached       WNS sample_clk (ns)  WNS pipe_clk (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Cell area (um2)  Record
+=========================  ==================  ===================  =================  ========  =========  ========  ========  ===============  ========================
+placement, free placer     detailed placement  0.695                -0.127             -0.698    not read   36,610    not run   not read         trial_placement.rst
+placement, middle region   timing repair       1.681                0.550              0.000     0.392      4,475     not run   452,569          trial_placement.rst
+placement, units in bands  timing repair       1.338                1.311              0.000     0.326      17        not run   504,640          congestion.rst
+sign-off run 1             GDS, sign-off       not read             not read           0.000     0.034      0         0         538,775          route_signoff.rst
+sign-off run 2             GDS, sign-off       not read             not read           0.000     0.075      0         0         570,585          route_signoff.rst
+sign-off run 3             GDS, sign-off       not read             not read           0.000     0.045      0         0         544,732          route_signoff.rst
+sign-off run 4             GDS, sign-off       0.705                0.866              0.000     0.032      0         0         553,432          route_signoff.rst
+sign-off run 5             GDS, sign-off       0.330                0.608              0.000     0.032      0         0         544,041          route_signoff.rst
+sign-off run 6             GDS, sign-off       -0.052               0.505              -0.052    0.054      0         0         544,090          route_signoff.rst
+timing ECO on run 6        GDS, sign-off       0.413                0.505              0.000     0.054      0         0         544,091          eco_timing.rst
+data slew limit 0.75 ns    GDS, part sign-off  0.982                0.588              0.000     0.048      0         0         569,025          drivers_on_long_nets.rst
+scan_en timed, fresh run   GDS, sign-off       0.747                0.461              0.000     0.028      0         0         567,553          closure.rst
+ECO, flops far from leaf   GDS, part sign-off  -0.050               not read           -0.081    not read   not read  0         not read         eco_layout.rst
+ECO, fresh clone           GDS, sign-off       0.265                0.461              0.000     0.036      not read  0         568,588          eco_layout.rst
+link fix, base rebuild     GDS, sign-off       0.499                0.623              0.000     0.064      0         0         571,899          link_fix.rst
+ECO on a buf_1 leaf        GDS, sign-off       not read             not read           0.000     0.064      not read  0         573,010          link_fix.rst
+release 1.1, fresh clone   GDS, sign-off       0.499                0.623              0.000     0.064      0         0         571,899          link_fix.rst
+ECO, release 1.1           GDS, sign-off       0.460                0.620              0.000     0.064      not read  0         572,997          link_fix.rst
 trunk and tree builder     GDS, power only     not read             not read           not read  not read   0         not read  not read         release_1_2.rst
-release 1.2, first build   GDS, sign-off       0.411                0.614              0.000     0.056      0         0        569,595          release_1_2.rst
-release 1.2, fresh clone   GDS, sign-off       0.411                0.614              0.000     0.056      0         0        569,595          release_1_2.rst
-ECO, release 1.2           GDS, sign-off       0.342                0.614              0.000     0.056      not read  0        570,694          release_1_2.rst
-=========================  ==================  ===================  =================  ========  =========  ========  =======  ===============  ===================
+release 1.2, first build   GDS, sign-off       0.411                0.614              0.000     0.056      0         0         569,595          release_1_2.rst
+release 1.2, fresh clone   GDS, sign-off       0.411                0.614              0.000     0.056      0         0         569,595          release_1_2.rst
+ECO, release 1.2           GDS, sign-off       0.342                0.614              0.000     0.056      not read  0         570,694          release_1_2.rst
+metal-only trial T1        ECO stage           -11.390              not read           not read  not read   not read  not run   not read         release_1_3.rst
+metal-only trial T2        ECO stage           -0.700               not read           not read  not read   not read  not run   not read         release_1_3.rst
+metal-only trial T5        ECO stage           -0.766               not read           not read  not read   not read  not run   not read         release_1_3.rst
+metal-only trial T6        GDS, sign-off       0.033                not read           0.000     0.053      not read  0         not read         release_1_3.rst
+metal-only trial T9        ECO stage           0.156                not read           not read  0.056      not read  not run   not read         release_1_3.rst
+metal-only trial T10       ECO stage           0.042                not read           not read  0.032      not read  not run   not read         release_1_3.rst
+release 1.3, fresh clone   GDS, sign-off       0.736                0.827              0.000     0.054      0         0         588,482          release_1_3.rst
+ECO, release 1.3           GDS, sign-off       0.150                0.827              0.000     0.049      not read  0         588,482          release_1_3.rst
+fallback, release 1.3      GDS, sign-off       0.364                0.827              0.000     0.053      not read  0         588,524          release_1_3.rst
+=========================  ==================  ===================  =================  ========  =========  ========  ========  ===============  ========================

@@ -11,82 +11,159 @@ The block ships in two revisions in one outline and pin map. The base revision `
 ends a capture at an overrun with a sticky flag. The ECO revision `titlis_lac_eco` drops the
 blocks that do not fit, resumes at the next block boundary and puts a saturating count of
 lost blocks in each header's spare byte. It is built from the base revision's final layout
-by a functional ECO.
+by a functional ECO in metal and via layers alone, on the base revision's spare cells, so that
+both revisions share one set of base layers.
 
-![Routed layout](runs/layout.png)
+![Routed layout of the base revision, release 1.3](runs/routed.png)
+
+## Release 1.3
+
+Release 1.3 is commit 64d12c7. Both revisions now share one set of base layers: the base
+revision carries a pool of spare cells, and the ECO revision is built from the base's final
+layout by wiring spares and the gates that the change leaves unused, in Metal1 to Metal5 and
+their vias alone. Function, outline, pin map, timing targets, power goal, scan and hand-off
+views are release 1.2's.
+
+- `flow/spares.tcl` places 810 spare gates of 17 types, 51 spare flops and 278 tie cells in 33
+  clusters after global placement, by query: a general cluster at the registers of each band
+  and slice, and write clusters beside the registers that decide a block's fate. The spare
+  flops are sinks of the clock trees and links of the scan chains like any other flop, so the
+  ECO changes neither.
+- `make eco-gds` maps the overrun change onto the ten spare logic types against the base
+  layout's arrival and required times, assigns each gate to the nearest free spare of its type
+  in the band of the registers its logic ends at, and repairs timing in rounds by spare
+  buffers and by moving gates to nearer or larger spares, routing only the changed nets. The
+  counter's registers are spare flops, which a map names for the equivalence job.
+- `make eco-gds ECO_VARIANT=fallback` builds the same change on every layer, on free spares
+  of each cell's type within 60 um first and added cells for the rest. It was built first on
+  each trial base and is signed off beside the ECO revision.
+
+The plan and its review are in `doc/spec.rst` (ECO readiness) and `doc/design_review.rst`
+(Spare pool plan review). `runs/release_1_3.rst` gives the eleven trials of pool and ECO
+stage, the figures before and after, the extra DRC and antenna runs and a picture of the pool
+and of the spares that the ECO wired (`runs/spares.png`).
+
+A fresh clone of 64d12c7 with an empty build folder ran `make signoff SIGNOFF_ARGS=--record`
+in 78 minutes. It builds both revisions and the fallback to GDS, runs the sign-off command on each
+with the locked limits compared, the project's own checks, the ECO's own cases and the
+hand-off views. The base revision, the fallback, the ECO's own cases and the views passed every
+part. The ECO revision's part stopped at once, because its output folder held files of an
+earlier, stopped run in a clone at the same path; it passed when run again in the same clone
+with that folder removed (51 minutes). All three gave SIGNOFF PASS with the locked limits
+compared and the power goal met. `runs/signoff.csv` was written by those runs. A run with `--record`
+writes the record instead of comparing it, so it passes one check fewer than a plain run:
+29, 30 and 30 checks for the base revision, the fallback and the ECO revision here, against
+30, 31 and 31 in a plain run. The figures below are that run's.
+
+The spare pool by type and band, from `scripts/spare_table.py` on the fresh run's final DEFs,
+with the spares that the ECO revision wired:
+
+| Type | South | Channel | North | All | Area (um2) | Wired by the ECO (south, channel, north) |
+|---|---|---|---|---|---|---|
+| `a21oi_1` | 36 | 41 | 16 | 93 | 844 | 16, 6, 0 |
+| `a21oi_2` | 4 | 5 | 0 | 9 | 131 | 1, 0, 0 |
+| `a22oi_1` | 28 | 33 | 8 | 69 | 751 | 6, 16, 0 |
+| `buf_4` | 20 | 23 | 8 | 51 | 740 | 4, 7, 0 |
+| `buf_8` | 4 | 5 | 0 | 9 | 212 | 1, 1, 0 |
+| `dlygate4sd3_1` | 16 | 18 | 8 | 42 | 686 | 0, 0, 0 |
+| `inv_1` | 60 | 69 | 24 | 153 | 833 | 13, 25, 0 |
+| `inv_4` | 4 | 5 | 0 | 9 | 98 | 1, 0, 0 |
+| `mux2_1` | 12 | 13 | 8 | 33 | 599 | 0, 0, 0 |
+| `nand2_1` | 24 | 26 | 16 | 66 | 479 | 4, 6, 0 |
+| `nand2_2` | 4 | 5 | 0 | 9 | 98 | 0, 0, 0 |
+| `nand3_1` | 16 | 18 | 8 | 42 | 381 | 2, 5, 0 |
+| `nor2_1` | 24 | 26 | 16 | 66 | 479 | 4, 5, 0 |
+| `nor2_2` | 4 | 5 | 0 | 9 | 98 | 0, 2, 0 |
+| `nor3_1` | 12 | 13 | 8 | 33 | 299 | 3, 2, 0 |
+| `o21ai_1` | 32 | 36 | 16 | 84 | 762 | 8, 8, 0 |
+| `xor2_1` | 12 | 13 | 8 | 33 | 479 | 0, 0, 0 |
+| `sdfrbpq_1` | 20 | 21 | 8 | 49 | 3112 | 0, 8, 0 |
+| `sdfrbpq_2` | 0 | 2 | 0 | 2 | 131 | 0, 0, 0 |
+| `tielo` | 104 | 118 | 56 | 278 | 2018 | 0, 0, 0 |
+| All | 436 | 495 | 208 | 1139 | 13229 | 63, 91, 0 |
+
+The pool takes 13,229 um2 with its tie cells, 0.52% of the core. Its spare flops take
+0.30 mW of the workload's power at the base revision (clocked in every cycle, data tied low);
+its gates and tie cells take under 1 uW.
 
 ## Release 1.2
 
-Release 1.2 is commit 5aa9839. It brings the workload's power from 28.67 mW (release 1.1,
-commit 6ef97cd) to 21.81 mW, under the specification's goal of 25.0 mW, with the same
-function, outline, pin map and timing targets. Two changes do it:
-
-- Clock gates in the RTL ahead of 929 registers that hold in most cycles, in the endpoint-0
-  bridge, Bulk-OUT, Bulk-IN, the ring's read side, the trigger, the sample input and the link
-  units. The synthesized netlist is proved equal to release 1.1's RTL with clock gates read as
-  enables (`make release-equiv`, now in CI and in `make signoff`).
-- Both clock trees are built by `flow/clock_tree.tcl` from the floorplan, with seven cells on
-  every path: a root at the pin, three trunk levels along each band, a clock gate or a tap,
-  a branch buffer and a leaf. Gates are copied into each part of their registers, so that a
-  closed gate stops a compact branch. The trees have 1,331 cells against 2,657 and 1.4 ns of
-  insertion delay against 1.9 to 2.2 ns.
-
-The row pieces beside the SRAM row ends are gone, which brought the static IR drop from
-0.180% back to 0.046% (`runs/ir_drop.rst`). Drivers of register data pins slower than 0.3 ns
-are sized up in the timing ECO. `runs/release_1_2.rst` gives the plan's trials, the figures
-before and after, the worst paths and a picture of the two trees (`runs/clock_trees.png`).
-The plan and its review are in `doc/spec.rst` (Clock structure, Power) and
-`doc/design_review.rst` (Power plan review). The chip's clock tree must balance against the
-shorter insertion delay that `doc/integration.rst` gives.
-
-A fresh clone of 5aa9839 with an empty build folder ran `make signoff SIGNOFF_ARGS=--record`
-in 25 minutes. It builds both revisions to GDS, runs the sign-off command on each with the
-locked limits compared, the project's own checks and the hand-off views. Every part passed,
-and both revisions gave SIGNOFF PASS (29 and 30 checks passed), with the power goal met on
-both. `runs/signoff.csv` was written by that run, and its final layouts are byte for byte
-those of the working build. `signoff run --release` then passed on both configurations in
-the same clone (30 and 31 checks passed, the record compared). The figures below are that
-run's. Later commits change only documents, run records and the pictures.
-
-Release 1.1 (commit 6ef97cd) keeps its own figures in `runs/link_fix.rst` and the run table.
+Release 1.2 is commit 5aa9839. It brought the workload's power from 28.67 mW (release 1.1,
+commit 6ef97cd) to 21.81 mW with clock gates in the RTL and clock trees built by
+`flow/clock_tree.tcl` (`runs/release_1_2.rst`). A fresh clone of 5aa9839 gave SIGNOFF PASS on
+both revisions (29 and 30 checks passed with `--record`). Its figures stand in the columns of
+release 1.2 below. Release 1.1 (commit 6ef97cd) keeps its own figures in `runs/link_fix.rst`
+and the run table.
 
 ## Targets and results
 
 Timing is extracted, with 5% OCV and the specification's uncertainties, in both modes.
 
-| Target | Specification | Release 1.1, base | Release 1.2, base | Release 1.2, ECO |
+| Target | Specification | Release 1.2, base | Release 1.2, ECO | Release 1.3, base | Release 1.3, ECO (metal only) | Release 1.3, fallback |
+|---|---|---|---|---|---|---|
+| Workload power | at most 25.0 mW | 21.81 mW | 21.90 mW | 22.47 mW (spares 0.30 mW) | 22.56 mW (spares 0.33 mW) | 22.49 mW |
+| Setup, slow corner | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.411 ns (func); +1.067 ns (shift) | +0.342 ns (func); +0.554 ns (shift) | +0.736 ns (func); +1.119 ns (shift) | +0.150 ns (func); +0.677 ns (shift) | +0.364 ns (func); +0.730 ns (shift) |
+| Hold, every corner | 50 ps uncertainty | +0.056 ns (fast) | +0.056 ns (fast) | +0.054 ns (fast) | +0.049 ns (fast) | +0.053 ns (fast) |
+| Modes | `func` and `shift` (25 MHz) | timed at slow, typical and fast | the same | the same | the same | the same |
+| Port budgets | 2.9 ns samples, 3.6 ns PIPE and trigger out, 4.0 ns controller; scan ports and `scan_en` a fifth of the shift period | met (`sdc`, `slack`) | met | met | met | met |
+| `scan_en` in shift | timed against both shift clocks | setup +21.88 ns, hold +0.236 ns (fast) | setup +21.85 ns, hold +0.240 ns (fast) | setup +17.78 ns, hold +0.108 ns (fast) | setup +17.73 ns, hold +0.106 ns (fast) | setup +17.78 ns, hold +0.108 ns (fast) |
+| Utilization | 52% routed | 52.5% (569,595 um2 of cells) | 52.5% (570,694 um2) | 53.2% (588,482 um2) | 53.2% (588,482 um2) | 53.2% (588,524 um2) |
+| Outline | about 3.5:1, frozen at RTL freeze; die at most 2,640,000 um2 | die 3,009.12 x 876.96 um, 212 pins | the same | the same | the same | the same |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; nothing on TopMetal2 | met | met | met; only Metal1 to Metal5 and Via1 to Via4 differ from the base | met |
+| Base layers | (release 1.3) one set for both revisions | - | its own | the set | the base revision's (`base_layers` kept) | its own |
+| Static IR drop | 3% per rail | 0.046% | 0.046% | 0.046% | 0.046% | 0.046% |
+| Clock skew and slew | (own check) 0.3 ns skew, 0.2 ns SRAM clock slew | 0.159 ns skew, 0.135 ns SRAM slew (slow) | 0.174 ns, 0.135 ns | 0.251 ns skew, 0.131 ns SRAM slew (slow) | 0.273 ns, 0.130 ns | 0.252 ns, 0.131 ns |
+| Clock insertion (slow, mean) | (no limit) | 1.44 ns sample, 1.42 ns pipe | - | 1.45 ns sample, 1.41 ns pipe | - | - |
+| Clock tree cells | (no limit) | 1,331, and 318 clock gates | - | 1,362, and 311 clock gates | the same | - |
+| Sustained stream | 3,300 Mb/s, no overrun | 3,300 Mb/s, 0 blocks lost | 3,300 Mb/s, 0 blocks lost | 3,300 Mb/s, 0 blocks lost | 3,300 Mb/s, 0 blocks lost | 3,300 Mb/s, 0 blocks lost |
+| Trigger latency | at most 6 sample cycles | 4 | 4 | 4 | 4 | 4 |
+| ECO size | at most 150 cells added, 300 moved | - | 147 added, 2 moved (70 removed, 12 resized) | - | 0 added, 0 moved (0 removed, 0 resized), 502 nets rerouted | 67 added, 2 moved (69 removed, 9 resized), 403 nets rerouted |
+| Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,413 cells at six stages | 21,480 cells | 21,413 cells at six stages, and the pool | 21,480 cells | 21,480 cells |
+| Scan | full scan | 4,949 flops in eight chains | 4,957 flops | 5,000 flops (51 spares) in eight chains | the same chains | the same chains |
+
+The ECO revision gives up 0.59 ns of setup against its base at the slow corner in `func` and
+0.44 ns in `shift`. Its worst path is the lost-block counter's own increment, from one spare
+flop of the counter to another through nine spare stages: the counter's flops are spare flops
+spread over three slices of the channel, where release 1.2 placed new flops side by side. The
+next paths end at `u_capture_ctrl.valid_pairs` through the change's select logic on spares
+(`runs/release_1_3.rst`, worst paths). The fallback, with added cells beside their loads,
+gives up 0.37 ns.
+
+Setup and hold at every corner, worst over both clocks, in ns:
+
+| Mode, corner | Release 1.2, base | Release 1.3, base | Release 1.3, ECO | Release 1.3, fallback |
 |---|---|---|---|---|
-| Workload power | at most 25.0 mW | 28.67 mW | 21.81 mW | 21.90 mW |
-| Setup, slow corner | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.499 ns | +0.411 ns (func); +1.067 ns (shift) | +0.342 ns (func); +0.554 ns (shift) |
-| Hold, every corner | 50 ps uncertainty | +0.064 ns (fast) | +0.056 ns (fast) | +0.056 ns (fast) |
-| Modes | `func` and `shift` (25 MHz) | timed at slow, typical and fast | the same | the same |
-| Port budgets | 2.9 ns samples, 3.6 ns PIPE and trigger out, 4.0 ns controller; scan ports and `scan_en` a fifth of the shift period | met | met (`sdc`, `slack`) | met |
-| `scan_en` in shift | timed against both shift clocks | setup +20.35 ns, hold +0.160 ns | setup +21.88 ns, hold +0.236 ns (fast) | setup +21.85 ns, hold +0.240 ns (fast) |
-| Utilization | 52% routed | 52.6% | 52.5% (569,595 um2 of cells) | 52.5% (570,694 um2) |
-| Outline | about 3.5:1, frozen at RTL freeze; die at most 2,640,000 um2 | die 3,009.12 x 876.96 um | the same, and the same 212 pins | the same |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met; nothing on TopMetal2 | met |
-| Static IR drop | 3% per rail | 0.180% | 0.046% | 0.046% |
-| Clock skew and slew | (own check) 0.3 ns skew, 0.2 ns SRAM clock slew | 0.266 ns skew | 0.159 ns skew, 0.135 ns SRAM slew (slow) | 0.174 ns skew, 0.135 ns SRAM slew (slow) |
-| Clock insertion (slow, mean) | (no limit) | 1.92 ns sample, 2.18 ns pipe | 1.44 ns sample, 1.42 ns pipe | - |
-| Clock tree cells | (no limit) | 2,657 | 1,331, and 318 clock gates | - |
-| Sustained stream | 3,300 Mb/s, no overrun | 3,300 Mb/s, 0 blocks lost | 3,300 Mb/s, 0 blocks lost | 3,300 Mb/s, 0 blocks lost |
-| Trigger latency | at most 6 sample cycles | 4 | 4 | 4 |
-| ECO size | at most 150 cells added, 300 moved | 138 added, 3 moved | - | 147 added, 2 moved (70 removed, 12 resized) |
-| Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,095 cells at six stages | 21,413 cells at six stages | 21,480 cells |
-| Scan | full scan | 4,949 flops in eight chains | the same | 4,957 flops, chains within two flops |
+| func, slow | setup +0.411, hold +0.201 | setup +0.736, hold +0.118 | setup +0.150, hold +0.115 | setup +0.364, hold +0.109 |
+| func, typ | setup +1.180, hold +0.128 | setup +1.213, hold +0.131 | setup +1.212, hold +0.124 | setup +1.213, hold +0.130 |
+| func, fast | setup +1.453, hold +0.056 | setup +1.474, hold +0.054 | setup +1.474, hold +0.049 | setup +1.474, hold +0.053 |
+| shift, slow | setup +1.067, hold +0.201 | setup +1.119, hold +0.118 | setup +0.677, hold +0.115 | setup +0.730, hold +0.109 |
+| shift, typ | setup +1.413, hold +0.128 | setup +1.445, hold +0.131 | setup +1.445, hold +0.124 | setup +1.445, hold +0.130 |
+| shift, fast | setup +1.603, hold +0.056 | setup +1.625, hold +0.054 | setup +1.625, hold +0.049 | setup +1.625, hold +0.053 |
 
 ## Status
 
-Closed: the power goal of release 1.2 is met on both revisions, both sign off from a clean
-checkout of release 1.2, and the hand-off views of both are built by `make views-all`. The
-plan's review found no enable that misses a change (`doc/design_review.rst`, Power plan
-review); its faults are fixed or listed below. The static IR drop rise of release 1.1 is
-explained and fixed, and the release review's endpoint driver is fixed in the flow.
+Closed: both revisions of release 1.3 share one set of base layers. The ECO revision is wired
+in metal alone from the base's spare pool and signs off with the base layers kept, 0 cells
+added and 0 moved. The fallback, the all-layer ECO on the same base, also signs off. The power
+goal is met on all three, and the review's four faults of the plan (rows S1 to S4) are fixed in
+the plan and covered by runs or cases. Review row A3 is covered by a STOP sweep.
 
 Open points, each with its reason:
 
-- The design comes out at 21,413 cells, about two thirds of the 31,000-cell estimate, with
-  the trigger at its largest stage count. Nothing was added to reach the estimate.
+- The metal-only ECO closes setup with little in hand (see the table above), and its result
+  moves by tenths of a nanosecond between pools that differ little, since every stage from
+  placement on changes with the pool. A later change in metal alone must be judged by a whole
+  trial run on the base it meets, as the run record's trials were.
+- Sign-off's extraction read one routed tie net of a north cluster as partial on a trial base
+  (six pins a tie cell there avoided it). The cause was not found, so a later layout can meet
+  it again (`runs/release_1_3.rst`).
+- The equivalence job does not prove the spare map: a map with two registers traded ends as
+  inconclusive after the checker's time budget, with a traded flop named as suspect, because a
+  trade of names changes no logic and the checker pairs registers by itself
+  (`make eco-spare-map-cases`). Sign-off's own equivalence passes on the ECO revision.
+- The design comes out at about 21,400 cells before the pool, two thirds of the 31,000-cell
+  estimate, with the trigger at its largest stage count. Nothing was added to reach the
+  estimate; the pool's cells are spares.
 - Of the seven mutant survivors of the base bench, six are proved to change no port of their
   unit (`make mutant-proofs`, `runs/mutants.rst`); the proof of mutant 1 assumes four rules of
   the link's receive side from the interface specification rather than proving them. Mutant
@@ -100,17 +177,11 @@ Open points, each with its reason:
   netlist simulation from unknown values keeps an armed edge-only stage unknown. Any two-state
   start converges in one cycle; the four-state run does not arm the trigger (review row P1).
 - The clock balance works at the slow corner; hold at the fast corner is read again after the
-  routed balance but is not balanced itself.
-- A STOP in the exact opening cycle of a dropped block, or of the first block after a gap, is
-  covered by a sweep on the ECO revision's RTL from random starts (`make eco-stop-sweep`,
-  review row A3 in `doc/design_review.rst`, `runs/a3_sweep.rst`). Sign-off's bench and its
-  netlist simulations do not run it, because the sweep watches the capture control from its
-  own top.
-- The new single-cycle link drops in `test=link` fail the old link layer at two of their
-  sixteen offsets, with seed 1; other seeds were not run by hand.
-- Density rules are not checked. The kit's extra DRC rules were not run on release 1.2; they
-  are run by hand outside `make signoff`, which keeps the command's default of leaving them out
-  at this size.
+  routed balance and after every metal-only route, but is not balanced itself.
+- The STOP sweep of review row A3 runs on the ECO revision's RTL only; sign-off's bench and its
+  netlist simulations do not run it, because it watches the capture control from its own top.
+- Density rules are not checked. The kit's extra DRC rules and the stricter antenna deck run by
+  hand, outside `make signoff` (`runs/release_1_3.rst`).
 - The static IR drop assumes the chip's TopMetal2 straps at the pitch and offsets that
   `doc/integration.rst` states.
 - A gap of 2^24 cycles in `sample_valid`, and a whole block at the largest decimation ratio,
@@ -127,15 +198,18 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the equivalence with release 1.1's RTL, then synthesis, floorplan and placement, the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation |
+| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the equivalence with release 1.1's RTL, the gate-copy, spare-mapping and STOP-sweep cases, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation |
 | `make gds` | the base revision from synthesis to GDS, each stage redone when its inputs' content changes |
-| `make eco-gds` | the ECO revision: the patches of `eco/` applied to a copy, its synthesis, and the ECO stage on the base revision's final layout |
-| `make signoff` | both revisions to GDS, the sign-off command on each, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make eco-gds` | the ECO revision in metal alone: the patches of `eco/` applied to a copy, its synthesis, the timed mapping of the change onto spare types, and the ECO stage on the base revision's final layout; `ECO_VARIANT=fallback` builds the all-layer fallback |
+| `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views-all` | GDS, netlist, LEF, Liberty and SPEF at three corners, and an SDC per mode, for both revisions, with the outline and pin comparison |
 | `make path-table`, `make path-table-cases` | the worst setup paths per clock and the worst hold path of a sign-off run (`REVISION_SIGNOFF`), with stage counts and SRAM row crossings, as an RST table for the run record; the cases show it failing on a folder without its timing section and on a cut report line |
 | `make scan-sim`, `make xsim` | scan shift through every chain, four-state reset simulation |
 | `make release-equiv`, `make release-equiv-cases` | the synthesized netlist of the RTL against release 1.1's RTL with clock gates read as enables, and a copy with a narrowed enable that must fail |
-| `make eco-stop-sweep`, `make eco-stop-sweep-cases` | STOPs steered to every cycle around two block openings of the ECO revision's RTL from four random starts, and a copy whose `valid_pairs` takes the keep decision a cycle late, which must fail it (under a minute each on four cores, outside CI) |
+| `make eco-remap`, `make eco-remap-cases` | the ECO's logic mapped onto the spare types and checked with random vectors, and four bad inputs that must be refused |
+| `make eco-spare-cases` | the metal-only ECO stage with the channel band's `a22oi_1` spares held back, which must stop naming that band and type |
+| `make eco-spare-map-cases` | the equivalence job's spare step on bad maps and an untied spare, and the job on a map with two registers traded, which must not pass (about 25 minutes, outside CI and `make signoff`) |
+| `make eco-stop-sweep`, `make eco-stop-sweep-cases` | STOPs steered to every cycle around two block openings of the ECO revision's RTL from four random starts, and a copy whose `valid_pairs` takes the keep decision a cycle late, which must fail it (under a minute each on four cores) |
 | `make model`, `make mutant-proofs` | the two protocol models and the mutant proofs (outside CI) |
 
 `build/` holds every result and is not committed; it may be a link to a larger disk.
