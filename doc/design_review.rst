@@ -540,3 +540,71 @@ stands.
        ``u_ring_write.lost_blocks*`` is gone.
      - ``make eco-equiv`` with the map, and ``make eco-spare-map-cases``,
        where a map with two registers swapped must fail.
+
+Derivative plan review
+======================
+
+The plan of the compact derivative (*Titlis-LAC specification*, section
+Compact derivative) was reviewed before its RTL. The review found five
+serious faults, each fixed in the plan as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 31 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The testbench instantiates ``titlis_lac`` with no parameter. A top
+       parameter whose default is the released ring would have sign-off
+       simulate, cover and mutate eight 256x32 macros while the
+       derivative's netlist holds four 512x32.
+     - high
+     - The derivative's design file sets ``RING_FOUR_MACROS`` and lists
+       ``ring_sram_pair`` and its macro. Its bench, coverage and mutants
+       run on its own RTL, its gate-level runs on its own netlists.
+     - ``make function DESIGN=titlis_lac_compact`` in CI, and the
+       derivative's sign-off (gate-level runs on its synthesized and
+       final netlists).
+   * - C2
+     - A parameter edited into the released ring files moves the released
+       layout even where equivalence holds. The metal-only ECO of release
+       1.3 keeps only 0.150 ns at slow, and the ECO's RTL patch has hunks
+       in the same lines of ``ring_write``.
+     - high
+     - The released ring files stay as released. The top selects the
+       derivative's ring by a define that the released design file does
+       not set, so the released netlist does not change.
+     - ``make released-defs``: the released base and ECO final DEFs
+       rebuilt from the working tree must equal release 1.3's digests.
+   * - C3
+     - A block's header is written while the next block's data words
+       arrive on the other bus. With slots 2k and 2k+1 in one 512x32
+       macro both writes reach one A port, every cycle at 16 channels
+       and ratio 1.
+     - high
+     - Slot ``s`` maps to macro ``s mod 4`` at address bit 8 = ``s[2]``,
+       and bus 0 feeds macros 0 and 2, bus 1 macros 1 and 3.
+     - The bench's runs at 16 channels and ratio 1 on the derivative, and
+       ``make compact-slot-case``: a ring with slots 2k and 2k+1 in one
+       macro must fail them.
+   * - C4
+     - The derivative's metal-only ECO starts over on a new floorplan and
+       pool, and release 1.3 took eleven trials to reach +0.150 ns.
+     - high
+     - The fallback is built and signed off first, so that a passing ECO
+       revision exists throughout. It ships if three different,
+       well-founded metal-only attempts miss, and the best metal-only
+       result is then listed as pending with what limits it.
+     - ``make signoff DESIGN=titlis_lac_compact`` signs off the fallback
+       ahead of the ECO revision. Attempts in the run record *Release
+       1.4*.
+   * - C5
+     - The requirements name eight 256x32 macros for the block.
+     - medium
+     - The specification's section Compact derivative and the README's
+       table of both designs state the difference.
+     - The documents.

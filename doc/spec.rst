@@ -1709,3 +1709,170 @@ byte rather than predicting the drop pattern.
 - The workload (12 channels at 275 MS/s, window 4, trigger at a block end):
   ``FIGURE stream_mbps`` at least 3,300, ``FIGURE overrun_blocks`` 0,
   every spare byte 0 and OVERRUN clear.
+
+Compact derivative
+==================
+
+``titlis_lac_compact`` is the same block on a smaller die. Its 8 KB ring
+is four two-port ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros of two blocks
+each, in place of the eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros that
+the requirements name for the block. Every port, pin edge, function,
+format, clock, mode, I/O budget, uncertainty, corner, layer rule, the IR
+drop limit, the power goal, full scan and clock gating are those of the
+released design, and the same testbench and reference model verify it.
+Only the macros and the outline differ.
+
+The reason is die area. The eight 256x32 macros take 770,133 um2 and their
+two rows of four set the core's width. The four 512x32 macros
+(685.49 x 219.77 um) take 602,600 um2 and two of them span 1,376 um, so
+the outline follows from the cell area alone. The derivative's die goal
+is 2,430,000 um2, 8% under the released die.
+
+The derivative has two revisions in one outline and pin map, as the
+released design has: the base revision with a spare-cell pool, and the ECO
+revision with the overrun change of section ECO revision, wired in metal
+and via layers alone. Its all-layer fallback is built and signed off first
+(section ECO of the derivative).
+
+Ring
+----
+
+The derivative's design file names its own ring. It sets the define
+``RING_FOUR_MACROS``, under which the top instantiates ``ring_sram_pair``
+four times in place of the eight ``ring_sram`` instances, and it lists the
+512x32 macro. The released design's sources are read without the define,
+so its synthesized netlist is unchanged. The testbench instantiates
+``titlis_lac`` with no parameter, and it simulates, covers and mutates the
+derivative's ring because the design file, not the bench, selects it. Its
+gate-level runs read the derivative's own netlists.
+
+A block keeps its 256 words. Slot ``s`` of the ring maps to macro
+``s mod 4`` at address bit 8 = ``s[2]``, so consecutive blocks always lie
+in different macros. The write bus stays the slot's bit 0, as in the
+released design, so bus 0 feeds macros 0 and 2 and bus 1 feeds macros 1
+and 3. A block's header words and the next block's data words are
+therefore written in one cycle through two different A ports, as in the
+released ring. Two slots of one macro are four blocks apart, and one bus
+offers one word a cycle, so a macro's A port never sees two writes at
+once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 14 44
+
+   * - Slot
+     - Macro
+     - Address bit 8
+     - Write bus
+     - Row
+   * - 0, 4
+     - 0
+     - 0, 1
+     - 0
+     - lower, west
+   * - 1, 5
+     - 1
+     - 0, 1
+     - 1
+     - lower, east
+   * - 2, 6
+     - 2
+     - 0, 1
+     - 0
+     - upper, west
+   * - 3, 7
+     - 3
+     - 0, 1
+     - 1
+     - upper, east
+
+The ring units keep their ports. ``ring_sram_pair`` ORs the two slots'
+write enables into the macro's ``A_MEN`` and ``A_WEN`` and takes address
+bit 8 from the upper slot's enable. On the read side it registers which of
+its two slots was read, so the per-slot ``read_valid`` that the read mux
+ANDs with the data stays exact. Both slots of a macro share its read-data
+register.
+
+Read path of the derivative
+---------------------------
+
+The derivative's first timing class is the SRAM read. The slow Liberty of
+the 512x32 macro gives 6.56 to 6.70 ns from ``B_CLK`` to ``B_DOUT``
+(256x32: 5.25 to 5.39 ns), so cycle 1 of the read, from ``B_CLK`` to the
+read-data register at the pin face, keeps only a small margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item, slow corner, ``pipe_clk``
+     - ns
+   * - Period
+     - 8.000
+   * - ``B_CLK`` to ``B_DOUT``, worst bit
+     - -6.70
+   * - 5% OCV on the access
+     - -0.34
+   * - Setup uncertainty
+     - -0.24
+   * - Setup of the read-data register, about
+     - -0.20
+   * - Left for the wire from the pin and for clock skew
+     - about 0.5
+
+Each read-data register therefore stands within a few tens of microns of
+its macro's output pins, in the channel that the pins face. Its clock is
+balanced against the macro's ``B_CLK``, and the output load on each
+``B_DOUT`` pin stays under the macro's Liberty limit with no buffer on the
+way. The class is read at placement, before anything else is tuned, and
+the sign-off slack of these paths is reported with every run.
+
+Floorplan of the derivative
+---------------------------
+
+The macros stand as two rows of two with their pin faces toward a shared
+channel, the lower row mirrored (MX) and the upper row upright (R0), as in
+the released floorplan. The block of macros is 1,376 um wide and leaves
+open core beside it for north-south routes. Samples enter on the south
+edge between 45% and 90% of the width, and blocks leave on the north edge
+between 25% and 75%, so the macro block stands between the two spans, a
+little east of the centre. The bands follow the released plan: the link
+units north of the upper row, the sample units south of the lower row,
+and the ring units in the channel. Beside the macro block the north and
+south bands meet, and the crossing units ``cfg_sync`` and
+``status_sync`` take the open core west of the block, where their buses
+run straight from band to band. The pin edges and their spans are the
+released design's, scaled to the new width.
+
+The outline is derived from the synthesized netlist as for the released
+design: cells plus the scan flops' extra area, plus 18% for clock trees
+and timing repair, plus the macros, at 52% and 3.5:1. From the released
+netlist (403,301 um2 of cells and 71,901 um2 of scan growth) the core holds
+(403,301 + 71,901) x 1.18 + 602,600 = 1,163,339 um2 at 52%, which is
+2.237 mm2, a core of about 2,798 x 800 um and a die of about 2.32 mm2.
+The derivative's first synthesis sets the figure that the floorplan
+freezes.
+
+The grid, the SRAM clock slew limit of 0.2 ns, the hold buffers at the
+SRAM inputs and the TopMetal2 rule are the released design's. The bands,
+slices, clock trunks, spare regions and the ECO's assignment rules are
+derived again from where the derivative's macros stand.
+
+ECO of the derivative
+---------------------
+
+The derivative's spare pool is counted and placed by the rules of section
+ECO readiness: the pool is sized from a repaired trial ECO, each gate of
+the change takes a spare only in the band of the registers that its logic
+ends at, the fallback is built on the new base, and the used spare flops
+are named in a map for the equivalence job. The pool also keeps a group of
+spare flops with an increment kit beside the write logic that the
+lost-block counter feeds, so that the counter is wired locally.
+
+The derivative's metal-only ECO starts over on a new floorplan and pool.
+The fallback (spares within reach first, then added cells, all layers,
+at most 150 added and 300 moved) is built and signed off before any
+metal-only attempt, so that a passing ECO revision of the derivative
+exists throughout. If three different, well-founded attempts in metal
+alone miss, the fallback ships, and the best metal-only result is listed
+as pending with what limits it.
