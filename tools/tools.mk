@@ -2,6 +2,7 @@
 # gatesyn runs tools/gatesyn/synth.tcl, which reads its inputs from the environment.
 SYNTH_TOOL = gatesyn
 SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_SRAM=$(SRAM) SYNTH_RING=$(RING_MODULE) SYNTH_DEFINES="$(DESIGN_DEFINES)" \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_OUT=$(1) \
 	$(PIN) gatesyn tools/gatesyn/synth.tcl > $(1)/synth.log 2>&1 \
 	|| (tail -40 $(1)/synth.log; false)
@@ -17,7 +18,7 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 
 # EQUIVALENCE
 # SPARE_MAP in the environment names the spare flops in use and their registers.
-EQUIVALENCE = $(PIN) tools/eqcheck/run.sh
+EQUIVALENCE = EQUIV_SRAM=$(SRAM) EQUIV_DEFINES="$(DESIGN_DEFINES)" $(PIN) tools/eqcheck/run.sh
 
 # Passes on a log whose run found a difference or gave up its search, with one of the given
 # registers among its suspects, and fails on a pass, a refused input or a crash.

@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: [SPARE_MAP=FILE] run.sh OUT_DIR NETLIST STAGES_DIR RTL_FILES...
+# usage: [SPARE_MAP=FILE] [EQUIV_SRAM=MACRO] [EQUIV_DEFINES="NAME.."] run.sh OUT_DIR NETLIST STAGES_DIR RTL_FILES...
 set -eu
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+sram=$kit/sg13g2_sram/lib/${EQUIV_SRAM:-RM_IHPSG13_2P_256x32_c2_bm_bist}_slow_1p08V_125C.lib
 out=$(realpath -m "$1")
 netlist=$(realpath "$2")
 stages=$(realpath "$3")
@@ -12,9 +12,14 @@ rm -rf "$out"
 mkdir -p "$out/reference" "$out/layout"
 
 # REFERENCE
+# The sources form one compilation unit, so the defines go ahead of them in a file of their own.
 # The RTL drives scan_out low and the layout drives it from the chains, so the port goes from both sides.
+for define in ${EQUIV_DEFINES:-}; do
+    echo "\`define $define" >> "$out/reference/defines.sv"
+done
 gatesyn ref --top titlis_lac --lib "$cells" --lib "$sram" --remove-port scan_out \
-    --findings "$out/reference/findings.txt" -o "$out/reference/titlis_lac.v" "$@"
+    --findings "$out/reference/findings.txt" -o "$out/reference/titlis_lac.v" \
+    ${EQUIV_DEFINES:+"$out/reference/defines.sv"} "$@"
 
 # LAYOUT NETLIST
 # The spare pool has no counterpart in the RTL, so unused spares are set aside once they pass
