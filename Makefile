@@ -2,16 +2,37 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
+# DESIGNS
+# DESIGN=titlis_lac_compact builds the compact derivative, on four 512x32 macros, in a build
+# folder of its own. Both designs have the top titlis_lac.
+DESIGN ?= titlis_lac
 TOP = titlis_lac
+ifeq ($(DESIGN),titlis_lac)
 BUILD = build
+DESIGN_FILE = design.json
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+RING_MODULE = ring_sram
+DESIGN_DEFINES =
+FLOW_CONFIG = flow/config.mk
+else ifeq ($(DESIGN),titlis_lac_compact)
+BUILD = build/compact
+DESIGN_FILE = compact/design.json
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+RING_MODULE = ring_sram_pair
+DESIGN_DEFINES = RING_FOUR_MACROS
+FLOW_CONFIG = compact/config.mk
+else
+$(error unknown DESIGN $(DESIGN))
+endif
+
 CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LEF = $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLOW_SDC = constraints/titlis_lac.sdc
-RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
+RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_FILE))
 
 include tools/tools.mk
 

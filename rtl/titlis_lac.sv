@@ -283,6 +283,26 @@ module titlis_lac #(
   logic [7:0]       read_valid;
   logic [7:0][31:0] read_data;
 
+`ifdef RING_FOUR_MACROS
+  // Slots m and m + 4 share macro m, on write bus m % 2.
+  for (genvar m = 0; m < 4; m++) begin : g_ring
+    ring_sram_pair u_sram (
+      .sample_clk    (sample_clk),
+      .pipe_clk      (pipe_clk),
+      .pipe_rst_n    (pipe_reset_n),
+      .scan_en       (scan_en),
+      .write_enable  ({write_enable[m + 4], write_enable[m]}),
+      .write_address (write_address[m % 2]),
+      .write_data    (write_data[m % 2]),
+      .read_enable   ({read_enable[m + 4], read_enable[m]}),
+      .read_address  (read_address),
+      .read_valid    ({read_valid[m + 4], read_valid[m]}),
+      .read_data     (read_data[m])
+    );
+
+    assign read_data[m + 4] = read_data[m];
+  end
+`else
   for (genvar i = 0; i < 8; i++) begin : g_ring
     ring_sram u_sram (
       .sample_clk    (sample_clk),
@@ -298,6 +318,7 @@ module titlis_lac #(
       .read_data     (read_data[i])
     );
   end
+`endif
 
   // CROSSINGS
   logic         cfg_wr_valid;
