@@ -14,6 +14,8 @@ SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 RING_MODULE = ring_sram
 DESIGN_DEFINES =
 FLOW_CONFIG = flow/config.mk
+FLOORPLAN_SCRIPT = flow/floorplan.py
+DESIGN_FLOW_FILES =
 else ifeq ($(DESIGN),titlis_lac_compact)
 BUILD = build/compact
 DESIGN_FILE = compact/design.json
@@ -21,9 +23,13 @@ SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 RING_MODULE = ring_sram_pair
 DESIGN_DEFINES = RING_FOUR_MACROS
 FLOW_CONFIG = compact/config.mk
+FLOORPLAN_SCRIPT = compact/floorplan.py
+DESIGN_FLOW_FILES = $(wildcard compact/*.mk compact/*.tcl compact/*.py)
 else
 $(error unknown DESIGN $(DESIGN))
 endif
+
+export SRAM_MACRO = $(SRAM)
 
 CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
@@ -73,12 +79,12 @@ PLACED_NETLIST = $(PLACE_RESULTS)/3_6_place_repair_timing.v
 PLACE_REPORTS = $(PLACE_DIR)/reports/ihp-sg13g2/$(TOP)/base
 PLACE_LOGS = $(PLACE_DIR)/logs/ihp-sg13g2/$(TOP)/base
 FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) BUILD_DIR=$(abspath $(BUILD)) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) BUILD_DIR=$(abspath $(BUILD)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=8
 place: $(PLACED)
 
 ROUTE_FILES = flow/route.mk flow/clock_tree.tcl flow/cts_post.tcl flow/global_route_post.tcl flow/detail_route_pre.tcl flow/eco_timing.tcl
-PLACE_FILES = $(filter-out $(ROUTE_FILES),$(wildcard flow/*))
+PLACE_FILES = $(filter-out $(ROUTE_FILES),$(wildcard flow/*)) $(DESIGN_FLOW_FILES)
 
 $(PLACE_DIR)/inputs.sum: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FLOW_SDC) $(PLACE_FILES) tools/tools.mk)
@@ -87,7 +93,7 @@ $(PLACE_DIR)/inputs.sum: $(SYNTH_NETLIST) FORCE
 # inputs change, so that make's view of them holds while it runs.
 $(PLACED): $(PLACE_DIR)/inputs.sum
 	rm -f $(PLACE_RESULTS)/[123]_* $(PLACE_LOGS)/[123]_* $(PLACE_REPORTS)/[123]_*
-	python3 flow/floorplan.py $(SYNTH_NETLIST) --liberty $(SLOW_LIB) --lef $(SRAM_LEF) \
+	python3 $(FLOORPLAN_SCRIPT) $(SYNTH_NETLIST) --liberty $(SLOW_LIB) --lef $(SRAM_LEF) \
 		--make $(PLACE_DIR)/floorplan.mk --tcl $(PLACE_DIR)/floorplan_plan.tcl | tee $(PLACE_DIR)/floorplan.txt
 	$(FLOW) do-yosys do-1_synth
 	$(FLOW) do-floorplan
@@ -199,7 +205,7 @@ VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pat
 # because the PDK's own copy is a later revision with other tables. The SRAM's fast view is
 # characterized at -55 C, the cells' at -40 C.
 VIEWS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
-VIEWS_SRAM = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEWS_SRAM = $(KIT)/sg13g2_sram/lib/$(SRAM)
 VIEWS_LIBS_slow = $(VIEWS_CELLS)_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
 VIEWS_LIBS_typ = $(VIEWS_CELLS)_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
 VIEWS_LIBS_fast = $(VIEWS_CELLS)_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
@@ -294,9 +300,9 @@ signoff:
 	scripts/run_checks.sh signoff-base signoff-eco-fallback signoff-eco eco-cases views-all
 
 signoff-base: $(FINAL_GDS)
-	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/titlis_lac.power.toml
+	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/$(DESIGN).power.toml
 	failed=0; \
-	$(PIN) signoff run signoff/titlis_lac.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
+	$(PIN) signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks REVISION_DEF=$(FINAL_DEF) REVISION_GDS=$(FINAL_GDS) \
 		REVISION_SIGNOFF=$(SIGNOFF_DIR) REVISION_OUT=$(BUILD)/own/$(TOP) || failed=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
@@ -304,6 +310,18 @@ signoff-base: $(FINAL_GDS)
 	$(MAKE) --no-print-directory xsim || failed=1; \
 	$(MAKE) --no-print-directory release-equiv || failed=1; \
 	test $$failed -eq 0
+
+# RELEASED LAYOUTS
+# The released design's base and ECO final DEFs, rebuilt from the working tree, must equal
+# release 1.3's, whose digests stand in runs/release_1_3_defs.sha256.
+RELEASED_DEFS = runs/release_1_3_defs.sha256
+RELEASED_RESULTS = $(PLACE_DIR)/results/ihp-sg13g2/$(TOP)
+.PHONY: released-defs
+released-defs:
+	test "$(DESIGN)" = titlis_lac
+	$(MAKE) --no-print-directory gds eco-gds
+	$(MAKE) --no-print-directory eco-gds ECO_VARIANT=fallback
+	grep -v '^#' $(RELEASED_DEFS) | (cd $(RELEASED_RESULTS) && sha256sum --check --strict -)
 
 # OWN CHECKS OF ONE REVISION
 # Routed utilization, clock slew and skew at every corner and mode, TopMetal2, and the scan
@@ -452,11 +470,11 @@ EARLY_DIR = $(BUILD)/signoff-early
 early: $(BUILD)/stamps/early.passed
 
 $(BUILD)/stamps/early.sum: $(PLACED) FORCE
-	$(call stamp,$(PLACED_DEF) $(FLOW_SDC) signoff/titlis_lac.toml signoff/titlis_lac.limits.toml design.json)
+	$(call stamp,$(PLACED_DEF) $(FLOW_SDC) signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml $(DESIGN_FILE))
 
 $(BUILD)/stamps/early.passed: $(BUILD)/stamps/early.sum
 	rm -f $@
-	signoff run signoff/titlis_lac.toml --early $(PLACED_DEF) --out $(EARLY_DIR)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_DIR)
 	touch $@
 
 # CONTINUOUS INTEGRATION
@@ -475,7 +493,7 @@ check-tools:
 	done
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 
 # PROTOCOL MODELS
 # Outside CI: the model checker's runs take a few minutes.
@@ -514,7 +532,7 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAINS = $(PLACE_RESULTS)/scan_chains.txt
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+	$(KIT)/sg13g2_sram/verilog/$(SRAM).v
 .PHONY: scan-sim xsim
 
 $(FINAL_NETLIST): $(FINAL_GDS)
@@ -525,7 +543,7 @@ scan-sim: $(SCAN_NETLIST)
 		--simulator "$(PIN) $(SIMULATE)" --out $(OWNSIM_DIR)/scan
 
 xsim: $(SYNTH_NETLIST)
-	python3 scripts/xsim.py --design design.json --netlist synth=$(SYNTH_NETLIST) \
+	python3 scripts/xsim.py --design $(DESIGN_FILE) --netlist synth=$(SYNTH_NETLIST) \
 		$(addprefix --model ,$(CELL_MODELS)) --simulator "$(PIN) $(SIMULATE)" --out $(OWNSIM_DIR)/xsim
 
 # OVERRUN ECO

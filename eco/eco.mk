@@ -56,7 +56,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sum
 # The changed inputs of registers and macros, and the gates that feed them, found by random
 # simulation of both netlists between registers.
 ECO_EDITS = $(ECO_BUILD)/edits.tcl
-ECO_LIBERTY = --liberty $(SLOW_LIB) --liberty $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+ECO_LIBERTY = --liberty $(SLOW_LIB) --liberty $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
 $(ECO_BUILD)/edits.sum: $(ECO_SYNTH_NETLIST) $(FINAL_GDS) FORCE
 	$(call stamp,$(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) scripts/eco_diff.py)

@@ -1,0 +1,12 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+COMPACT_DIR := $(abspath $(FLOW_DIR)/../compact)
+
+# MACROS
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# FLOORPLAN
+export POST_FLOORPLAN_TCL = $(COMPACT_DIR)/floorplan.tcl
+export PDN_TCL = $(COMPACT_DIR)/pdn.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_pre.tcl
