@@ -185,14 +185,14 @@ $(BUILD)/routed.png: $(FINAL_GDS)
 # must exist first, since its abstract is the reference for every revision's outline and pins.
 # The netlist is written from the database with its antenna diodes, which the SPEF names, so no
 # .v is taken from the flow.
-VIEWS_REVISION ?= $(TOP)
+VIEWS_REVISION ?= $(DESIGN)
 VIEWS_TOP ?= $(TOP)
 VIEWS_FINAL ?= $(PLACE_RESULTS)/6_final
 VIEWS_ODB ?= $(VIEWS_FINAL).odb
 VIEWS_DEF ?= $(VIEWS_FINAL).def
 VIEWS_GDS ?= $(VIEWS_FINAL).gds
 VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)
-VIEWS_REFERENCE ?= $(BUILD)/views/$(TOP)/$(TOP).lef
+VIEWS_REFERENCE ?= $(BUILD)/views/$(DESIGN)/$(DESIGN).lef
 VIEWS_THREADS ?= 2
 VIEWS_STEM = $(VIEWS_DIR)/$(VIEWS_REVISION)
 VIEWS_LOGS = $(VIEWS_DIR)/logs
@@ -273,13 +273,13 @@ $(VIEWS_DIR)/outline.txt: $(VIEWS_STEM).lef $(VIEWS_REFERENCE) $(VIEWS_DIR)/inpu
 # track, and an SDC that sources the sign-off helper, reads an environment variable and names
 # the slow library for its driver.
 VIEWS_CASES = $(BUILD)/views/cases
-views-cases: $(VIEWS_REFERENCE) $(BUILD)/views/$(TOP)/$(TOP).v
+views-cases: $(VIEWS_REFERENCE) $(BUILD)/views/$(DESIGN)/$(DESIGN).v
 	mkdir -p $(VIEWS_CASES)
 	status=0; python3 scripts/compare_views.py $(VIEWS_REFERENCE) tests/cases/titlis_lac_pin_moved.lef \
 		> $(VIEWS_CASES)/pin_moved.txt || status=$$?; cat $(VIEWS_CASES)/pin_moved.txt; \
 		test $$status -eq 1 && grep -q '^FAIL .*pin trig_out lacks Metal3' $(VIEWS_CASES)/pin_moved.txt
 	status=0; python3 scripts/check_timing_views.py tests/cases/handoff_not_standalone.sdc \
-		--netlist $(BUILD)/views/$(TOP)/$(TOP).v --top $(TOP) --timer "$(PIN) sta" \
+		--netlist $(BUILD)/views/$(DESIGN)/$(DESIGN).v --top $(TOP) --timer "$(PIN) sta" \
 		--work $(VIEWS_CASES)/not_standalone --corner slow="$(VIEWS_LIBS_slow)" --corner fast="$(VIEWS_LIBS_fast)" \
 		> $(VIEWS_CASES)/not_standalone.txt || status=$$?; cat $(VIEWS_CASES)/not_standalone.txt; \
 		test $$status -eq 1 && grep -q 'names the sign-off installation' $(VIEWS_CASES)/not_standalone.txt \
@@ -297,7 +297,8 @@ SIGNOFF_ARGS ?=
 LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
 .PHONY: signoff-base signoff-eco signoff-eco-fallback eco-cases views-all
 signoff:
-	scripts/run_checks.sh signoff-base signoff-eco-fallback signoff-eco eco-cases views-all
+	scripts/run_checks.sh signoff-base signoff-eco-fallback signoff-eco eco-cases views-all \
+		$(if $(filter titlis_lac,$(DESIGN)),released-defs)
 
 signoff-base: $(FINAL_GDS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/$(DESIGN).power.toml
@@ -308,7 +309,7 @@ signoff-base: $(FINAL_GDS)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
 		OWNSIM_DIR=$(BUILD)/own/$(TOP) || failed=1; \
 	$(MAKE) --no-print-directory xsim || failed=1; \
-	$(MAKE) --no-print-directory release-equiv || failed=1; \
+	$(if $(filter titlis_lac,$(DESIGN)),$(MAKE) --no-print-directory release-equiv || failed=1;) \
 	test $$failed -eq 0
 
 # RELEASED LAYOUTS
@@ -381,7 +382,7 @@ path-table-cases:
 
 # PLACEMENT CHECK
 place-check: $(PLACED)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --config flow/config.mk \
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --config $(FLOW_CONFIG) \
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
 
 # ROW CROSSINGS

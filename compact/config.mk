@@ -10,3 +10,4 @@ export PDN_TCL = $(COMPACT_DIR)/pdn.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_post.tcl

@@ -16,8 +16,8 @@ released.SRAM = SRAM
 COLUMNS = 2
 
 # FROZEN OUTLINE
-# Fixed from the derivative's first synthesis for both revisions.
-FROZEN_CORE = None
+# Fixed from the derivative's first synthesis (2,784.00 x 793.80 um) for both revisions.
+FROZEN_CORE = (2784.00, 793.80)
 FROZEN_TOLERANCE = 0.01
 
 # SRAM BLOCK

@@ -5,11 +5,11 @@ ECO_RULES = 1
 # The second revision, titlis_lac_eco. Its RTL and bench are the base revision's with the
 # patches below applied to a copy, and its layout is the base revision's final database with
 # the changed logic copied in by eco/apply.tcl.
-ECO_TOP = titlis_lac_eco
+ECO_TOP = $(DESIGN)_eco
 ECO_BUILD = $(BUILD)/eco
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
-ECO_DESIGN = eco/design.json
+ECO_DESIGN = $(if $(filter titlis_lac,$(DESIGN)),eco/design.json,compact/eco_design.json)
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_BASE_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 
@@ -179,7 +179,7 @@ signoff-eco: $(ECO_FINAL_GDS)
 	$(PIN) signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks REVISION_DEF=$(ECO_FINAL_DEF) REVISION_GDS=$(ECO_FINAL_GDS) \
 		REVISION_SIGNOFF=$(ECO_SIGNOFF_DIR) REVISION_OUT=$(ECO_OWN_DIR) || failed=1; \
-	python3 scripts/check_floorplan.py $(ECO_FINAL_DEF) --routed --config flow/config.mk \
+	python3 scripts/check_floorplan.py $(ECO_FINAL_DEF) --routed --config $(FLOW_CONFIG) \
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF) || failed=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
 		OWNSIM_DIR=$(ECO_OWN_DIR) || failed=1; \
@@ -225,6 +225,6 @@ eco-cases:
 views-all: $(FINAL_GDS) $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views VIEWS_REVISION=$(ECO_TOP) VIEWS_FINAL=$(ECO_RESULTS)/6_final
-	$(MAKE) --no-print-directory views-cases
+	$(if $(filter titlis_lac,$(DESIGN)),$(MAKE) --no-print-directory views-cases)
 
 endif

@@ -39,6 +39,13 @@ set tie_fanout 7
 set north_tie_fanout 6
 set slices 8
 
+# A design may add clusters of its own before this file is sourced, each a list of a name, the
+# register patterns it serves, a kit and a flop count. They stand at the mean place of those
+# registers.
+if {![info exists ::spare_extra_clusters]} {
+    set ::spare_extra_clusters {}
+}
+
 # BANDS AND SLICES
 # The SRAM rows split the core into the south band, the middle channel and the north band,
 # and each band is cut into eight slices along the long axis, as for the clock trees.
@@ -115,6 +122,11 @@ foreach inst [$block getInsts] {
     foreach {pattern count} $write_clusters {
         if {[string match $pattern $name]} { dict lappend group_registers $pattern [list $x $y] }
     }
+    foreach extra $::spare_extra_clusters {
+        foreach pattern [lindex $extra 1] {
+            if {[string match $pattern $name]} { dict lappend group_registers [lindex $extra 0] [list $x $y] }
+        }
+    }
     set reset [$inst findITerm RESET_B]
     set domain [port_behind $clock_net]
     if {$reset ne "NULL" && [$reset getNet] ne "NULL" && [$clock_net getBTerms] ne ""} {
@@ -165,6 +177,13 @@ foreach {pattern count} $write_clusters {
         lappend clusters [list $band $slice write${group_index}_$part $place $write_kit $write_flops sample_clk]
     }
     incr group_index
+}
+foreach extra $::spare_extra_clusters {
+    lassign $extra kind patterns kit flop_count
+    if {![dict exists $group_registers $kind]} { utl::error FLW 935 "no register matches the $kind cluster" }
+    set points [dict get $group_registers $kind]
+    lassign [region_of {*}[mean_place $points channel]] band slice
+    lappend clusters [list $band $slice $kind [mean_place $points $band] $kit $flop_count sample_clk]
 }
 
 # SPARE CELLS
