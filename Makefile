@@ -482,10 +482,16 @@ $(BUILD)/stamps/early.passed: $(BUILD)/stamps/early.sum
 # The lock, the bench with its coverage and mutants, then the flow through placement with its checks.
 FUNCTION_DIR = $(BUILD)/ci/function
 CI_TARGETS = function release-equiv gate-copy-cases eco-remap-cases eco-stop-sweep eco-stop-sweep-cases \
-	place place-check equiv early xsim
-.PHONY: ci check-tools function model
+	place place-check equiv early xsim ci-compact
+.PHONY: ci ci-compact check-tools function model
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)
+
+# The compact derivative's lock, design, bench, coverage and mutants, the ring that puts two
+# consecutive slots in one macro, and its flow through placement with the same checks.
+COMPACT_CI_TARGETS = function compact-slot-case place place-check equiv early xsim
+ci-compact:
+	$(MAKE) --no-print-directory DESIGN=titlis_lac_compact CI_TARGETS="$(COMPACT_CI_TARGETS)" ci
 
 # Every command that the flow and the checks call must be on the path.
 check-tools:

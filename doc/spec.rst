@@ -1832,17 +1832,30 @@ Floorplan of the derivative
 
 The macros stand as two rows of two with their pin faces toward a shared
 channel, the lower row mirrored (MX) and the upper row upright (R0), as in
-the released floorplan. The block of macros is 1,376 um wide and leaves
-open core beside it for north-south routes. Samples enter on the south
-edge between 45% and 90% of the width, and blocks leave on the north edge
-between 25% and 75%, so the macro block stands between the two spans, a
-little east of the centre. The bands follow the released plan: the link
-units north of the upper row, the sample units south of the lower row,
-and the ring units in the channel. Beside the macro block the north and
-south bands meet, and the crossing units ``cfg_sync`` and
-``status_sync`` take the open core west of the block, where their buses
-run straight from band to band. The pin edges and their spans are the
-released design's, scaled to the new width.
+the released floorplan. Macros 0 and 1 form the lower row and macros 2
+and 3 the upper row, west to east. The block of macros is 1,376 um wide
+and stands at the west end of the core, 15 um from its edge, with the
+channel opening east into the open core.
+
+The position follows the data flow. Samples enter on the south edge
+between 45% and 90% of the width, and the sampling logic needs the full
+height above those pins, so the macros keep clear of that stretch. Blocks
+leave on the north edge between 25% and 75%, and ``pipe_tx`` and the link
+units take the band over the upper row and the open core above the
+channel. The ring units stand in the channel and in a 100 um mouth east of
+it, where the write data arrives from the south and the read data leaves
+to the north. The crossing units ``cfg_sync`` and ``status_sync`` take a
+400 um column beside the mouth, between the north and south bands, so that
+their buses run straight from band to band. North-south routes pass the
+macros in the open core, since the block has no centre gap. The pin edges
+and their spans are the released design's, scaled to the new width.
+
+Each read-data register is placed before global placement on the first
+free row beside its own ``B_DOUT`` pin, centred on it, and locked there.
+The 32 output pins of a macro are spread over its whole width, 17.7 um
+apart, so a register placed by the placer alone stood up to 790 um from
+its pin and needed two buffers (+0.19 ns at placement, against +0.53 ns
+with the registers at their pins, flow estimates without the clock tree).
 
 The outline is derived from the synthesized netlist as for the released
 design: cells plus the scan flops' extra area, plus 18% for clock trees
@@ -1850,8 +1863,11 @@ and timing repair, plus the macros, at 52% and 3.5:1. From the released
 netlist (403,301 um2 of cells and 71,901 um2 of scan growth) the core holds
 (403,301 + 71,901) x 1.18 + 602,600 = 1,163,339 um2 at 52%, which is
 2.237 mm2, a core of about 2,798 x 800 um and a die of about 2.32 mm2.
-The derivative's first synthesis sets the figure that the floorplan
-freezes.
+The derivative's first synthesis gives 395,157 um2 of cells and 70,029 um2
+of scan growth, so the core holds (395,157 + 70,029) x 1.18 + 602,600 =
+1,151,520 um2 at 52%. At 3.5:1 the core is 2,784.00 x 793.80 um, frozen
+for both revisions, and the die is 2,804.16 x 816.48 um = 2,289,541 um2,
+under the goal of 2,430,000 um2.
 
 The grid, the SRAM clock slew limit of 0.2 ns, the hold buffers at the
 SRAM inputs and the TopMetal2 rule are the released design's. The bands,

@@ -2,6 +2,7 @@
 """Hold a placed titlis_lac layout and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -22,6 +23,10 @@ FROZEN_DIE = (0.0, 0.0, 3009.12, 876.96)
 FROZEN_CORE = (10.08, 11.34, 2999.04, 865.62)
 SRAM_SPACING = 5.0
 CENTRE_GAP = 80.0
+SRAM_COUNT = 8
+SRAM_COLUMNS = 4
+WEST_END = None              # least and most room between the SRAM block and the core's west edge
+SLOT_LAYERS = ()             # layers obstructed in the slot between neighbours in a row
 PIN_HALO = 10.0
 SIDE_HALO = 2.5
 TOP_SIGNAL_LAYER = "Metal5"
@@ -37,6 +42,28 @@ EDGES = [
     (r"trig_out$", "east", "lower"),
     (r"scan_", "west", None),
 ]
+
+# COMPACT DERIVATIVE
+# Where titlis_lac_compact departs from the figures above. Its four 512x32 macros stand in two
+# rows of two at the west end of the core, one 5 um slot apart with no centre gap, and its
+# outline was frozen at its own first synthesis. Its core needs the block's 1,376 um and about
+# 20 um at each end.
+DESIGNS = {
+    "titlis_lac": {},
+    "titlis_lac_compact": {
+        "SRAM": "RM_IHPSG13_2P_512x32_c2_bm_bist",
+        "MIN_CORE_WIDTH": 1416.0,
+        "FROZEN_DIE": (0.0, 0.0, 2804.16, 816.48),
+        "FROZEN_CORE": (10.08, 11.34, 2794.08, 805.14),
+        "CENTRE_GAP": None,
+        "SRAM_COUNT": 4,
+        "SRAM_COLUMNS": 2,
+        "WEST_END": (15.0, 20.0),
+        "SLOT_LAYERS": ("Metal2", "Metal3", "Metal4"),
+    },
+}
+CONFIG_DESIGNS = {"flow": "titlis_lac", "compact": "titlis_lac_compact"}
+NUMBERS = {2: "two", 4: "four", 8: "eight"}
 
 
 # LEF AND DEF READING
@@ -102,14 +129,19 @@ def read_def(path):
     layout["pins"] = pins
 
     blockages = []
+    obstructions = defaultdict(list)
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     for entry in section.group(1).split(";") if section else []:
+        rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
+        if rect and layer:
+            obstructions[layer.group(1)].append([int(value) / units for value in rect.groups()])
         if "PLACEMENT" not in entry or "SOFT" in entry or "PARTIAL" in entry:
             continue
-        rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if rect:
             blockages.append([int(value) / units for value in rect.groups()])
     layout["blockages"] = blockages
+    layout["obstructions"] = obstructions
 
     nets = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
@@ -190,14 +222,15 @@ def check_outline(layout, sizes, routed):
     return core
 
 
-def check_srams(layout, sizes):
+def check_srams(layout, sizes, core):
     width, height = sizes[SRAM]
     srams = {name: (x, y, orient) for name, (master, x, y, orient) in layout["components"].items() if master == SRAM}
-    report(len(srams) == 8, f"eight SRAMs are placed (found {len(srams)})")
+    report(len(srams) == SRAM_COUNT, f"{NUMBERS[SRAM_COUNT]} SRAMs are placed (found {len(srams)})")
     rows = defaultdict(list)
     for name, (x, y, orient) in srams.items():
         rows[round(y, 1)].append((x, name, orient))
-    report(len(rows) == 2 and all(len(row) == 4 for row in rows.values()), "the SRAMs stand in two rows of four")
+    report(len(rows) == 2 and all(len(row) == SRAM_COLUMNS for row in rows.values()),
+           f"the SRAMs stand in two rows of {NUMBERS[SRAM_COLUMNS]}")
     if len(rows) != 2:
         return srams
     lower, upper = sorted(rows)
@@ -207,15 +240,28 @@ def check_srams(layout, sizes):
     for y in (lower, upper):
         row = sorted(rows[y])
         gaps = [row[i + 1][0] - row[i][0] - width for i in range(len(row) - 1)]
+        if not gaps:
+            continue
         report(min(gaps) >= SRAM_SPACING - 0.005, f"SRAMs at y {y:.1f} stand at least {SRAM_SPACING:.0f} um apart "
                f"(least {min(gaps):.2f} um)")
-        if len(gaps) == 3:
+        if CENTRE_GAP and len(gaps) == 3:
             report(gaps[1] >= CENTRE_GAP - 0.005, f"the row at y {y:.1f} has a centre gap of at least {CENTRE_GAP:.0f} um "
                    f"({gaps[1]:.1f} um)")
+        if not CENTRE_GAP:
+            report(max(gaps) <= SRAM_SPACING + 0.005, f"the row at y {y:.1f} has no centre gap "
+                   f"(widest gap {max(gaps):.2f} um)")
+
+    if WEST_END and core:
+        columns = [sorted(x for x, _, _ in rows[y]) for y in (lower, upper)]
+        report(all(abs(a - b) < 0.005 for a, b in zip(*columns)), "each upper SRAM stands over a lower one")
+        west = min(x for row in rows.values() for x, _, _ in row) - core[0]
+        report(WEST_END[0] - 0.005 <= west <= WEST_END[1],
+               f"the SRAM block stands at the west end of the core, {west:.2f} um from its edge "
+               f"({WEST_END[0]:.0f} to {WEST_END[1]:.0f} um)")
     return srams
 
 
-def check_keepouts(layout, sizes, srams):
+def check_keepouts(layout, sizes, srams, routed):
     width, height = sizes[SRAM]
     halos = []
     for name, (x, y, orient) in srams.items():
@@ -226,6 +272,20 @@ def check_keepouts(layout, sizes, srams):
         halos.append((name, halo))
         edge = (x, y - PIN_HALO, x + width, y) if pin_low else (x, y + height, x + width, y + height + PIN_HALO)
         report(covered(edge, layout["blockages"]), f"{name} has a {PIN_HALO:.0f} um blockage on its pin edge")
+
+    # The flow deletes routing obstructions in its final report step, so a final layout has none.
+    rows = defaultdict(list)
+    for x, y, _ in srams.values():
+        rows[round(y, 1)].append((x, y))
+    for _, row in sorted(rows.items()) if SLOT_LAYERS and not routed else []:
+        row.sort()
+        slots = [(left + width + 0.01, y + 0.01, right - 0.01, y + height - 0.01)
+                 for (left, y), (right, _) in zip(row, row[1:])]
+        bare = sorted({layer for layer in SLOT_LAYERS for slot in slots
+                       if not covered(slot, layout["obstructions"][layer])})
+        report(bool(slots) and not bare, f"the slot in the row at y {row[0][1]:.1f} is obstructed on "
+               f"{', '.join(SLOT_LAYERS)}" + (f" (open on {', '.join(bare)})" if bare else ""))
+
     intruders = []
     for name, (master, x, y, _) in layout["components"].items():
         if master == SRAM or master not in sizes:
@@ -383,8 +443,13 @@ def check_chains(layout, directions):
 
 
 def read_settings(path):
+    """Exported settings of a config.mk, through includes named from its own folder."""
     settings = {}
+    here = os.path.dirname(os.path.abspath(path))
     for line in open(path):
+        included = re.match(r"\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)", line)
+        if included:
+            settings.update(read_settings(os.path.join(here, included.group(1))))
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
@@ -395,17 +460,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--design", choices=sorted(DESIGNS),
+                        help="the design whose targets apply; by default the one that the config's folder names")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--routed", action="store_true", help="a routed layout, such as the ECO revision's")
     args = parser.parse_args()
 
+    folder = os.path.basename(os.path.dirname(os.path.abspath(args.config)))
+    design = args.design or CONFIG_DESIGNS.get(folder)
+    if design is None:
+        parser.error(f"no design is known for {args.config}; name one with --design")
+    globals().update(DESIGNS[design])
+
     sizes, directions = read_lef(args.lef)
+    if SRAM not in sizes:
+        sys.exit(f"FAIL  no LEF gives the size of {SRAM}")
     layout = read_def(args.def_file)
     settings = read_settings(args.config)
 
-    check_outline(layout, sizes, args.routed)
-    srams = check_srams(layout, sizes)
-    check_keepouts(layout, sizes, srams)
+    core = check_outline(layout, sizes, args.routed)
+    srams = check_srams(layout, sizes, core)
+    check_keepouts(layout, sizes, srams, args.routed)
     check_pins(layout)
     check_layers(layout, settings)
     check_chains(layout, directions)

@@ -27,8 +27,8 @@ SKEW_NS = 0.3
 def measure(args, mode, corner, folder):
     platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
     kit = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram"
-    libs = [platform / f"lib/sg13g2_stdcell_{corner}.lib", kit / f"lib/{SRAM}_{CORNERS[corner]}.lib"]
-    lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", kit / f"lef/{SRAM}.lef"]
+    libs = [platform / f"lib/sg13g2_stdcell_{corner}.lib", kit / f"lib/{args.sram}_{CORNERS[corner]}.lib"]
+    lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", kit / f"lef/{args.sram}.lef"]
     spef = ""
     if args.spef_dir:
         spef = pathlib.Path(args.spef_dir) / f"{corner}.spef"
@@ -37,7 +37,7 @@ def measure(args, mode, corner, folder):
     out = folder / f"{mode}_{corner}.txt"
     env = dict(os.environ, CLOCK_LEFS=" ".join(map(str, lefs)), CLOCK_LIBS=" ".join(map(str, libs)),
                CLOCK_DEF=str(args.def_file), CLOCK_SDC=str(args.sdc), CLOCK_SPEF=str(spef),
-               CLOCK_MODE=mode, CLOCK_OUT=str(out))
+               CLOCK_MODE=mode, CLOCK_OUT=str(out), SRAM_MACRO=args.sram)
     log = folder / f"{mode}_{corner}.log"
     with open(log, "w") as handle:
         done = subprocess.run(["openroad", "-no_splash", "-exit", str(pathlib.Path(__file__).with_name("clock_measure.tcl"))],
@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the timer's logs and pin lists")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--sram", default=os.environ.get("SRAM_MACRO", SRAM), help="the ring's macro")
     args = parser.parse_args()
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
@@ -78,8 +79,8 @@ def main():
             if not clocks:
                 failures.append(f"{mode} {corner}: no clocked sink found")
             for clock in clocks:
-                flops = [latency for _, cell, name, latency, _ in sinks if name == clock and cell != SRAM]
-                srams = [(pin, slew) for pin, cell, name, _, slew in sinks if name == clock and cell == SRAM]
+                flops = [latency for _, cell, name, latency, _ in sinks if name == clock and cell != args.sram]
+                srams = [(pin, slew) for pin, cell, name, _, slew in sinks if name == clock and cell == args.sram]
                 if not flops:
                     failures.append(f"{mode} {corner} {clock}: no register on the tree")
                     continue

@@ -22,9 +22,13 @@ if {$::env(CLOCK_SPEF) ne ""} {
 # REGISTER CLOCK PINS
 # One line per clock pin of a flop or SRAM: its clock, late arrival of the rising edge and slew.
 set out [open $::env(CLOCK_OUT) w]
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+if {[info exists ::env(SRAM_MACRO)]} {
+    set sram $::env(SRAM_MACRO)
+}
 set sinks [all_registers -edge_triggered -clock_pins]
 foreach inst [get_cells -hierarchical *] {
-    if {[get_property [get_lib_cells -of_objects $inst] name] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    if {[get_property [get_lib_cells -of_objects $inst] name] eq $sram} {
         lappend sinks {*}[get_pins -of_objects $inst -filter "name == A_CLK || name == B_CLK"]
     }
 }

@@ -2,11 +2,22 @@
 """Picture of the two clock trees of a routed layout, as straight lines from each tree cell to its loads."""
 
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+
+def macro_size(path, name):
+    """Width and height of a macro from its LEF, in um."""
+    match = re.search(rf"^MACRO {name}\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(path).read(), re.S | re.M)
+    if not match:
+        sys.exit(f"FAIL  {path} gives no size for {name}")
+    return float(match.group(1)), float(match.group(2))
 
 
 def read_def(path):
@@ -38,7 +49,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--sram", default=os.environ.get("SRAM_MACRO", SRAM), help="the ring's macro")
+    parser.add_argument("--sram-lef", help="its LEF; by default the kit's")
     args = parser.parse_args()
+    sram_lef = args.sram_lef or os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                                             f"ihp-sg13g2/libs.ref/sg13g2_sram/lef/{args.sram}.lef")
+    sram_width, sram_height = macro_size(sram_lef, args.sram)
     units, die, places, masters, pins, nets = read_def(args.def_file)
 
     layout = db.Layout()
@@ -48,10 +64,13 @@ def main():
     macros = layout.layer(2, 0)
     drawn = {"sample_clk": layout.layer(10, 0), "pipe_clk": layout.layer(11, 0)}
     top.shapes(outline).insert(db.Box(die[0], die[1], die[2], die[3]))
+    width, height = int(sram_width * units), int(sram_height * units)
     for name, master in masters.items():
         if master.startswith("RM_"):
+            if master != args.sram:
+                sys.exit(f"FAIL  {name} is a {master}, not a {args.sram}")
             x, y = places[name]
-            top.shapes(macros).insert(db.Box(x, y, x + int(702.83 * units), y + int(136.97 * units)))
+            top.shapes(macros).insert(db.Box(x, y, x + width, y + height))
 
     # An SRAM's clock pins lie on its pin face, which looks into the middle channel.
     middle = (die[1] + die[3]) / 2
@@ -62,7 +81,6 @@ def main():
             return None
         x, y = places[cell]
         if masters[cell].startswith("RM_"):
-            width, height = int(702.83 * units), int(136.97 * units)
             return (x + width // 2, y + height if y < middle else y)
         return (x, y)
 

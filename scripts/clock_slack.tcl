@@ -2,12 +2,16 @@
 # final layout and the parasitics that sign-off extracted, for the run table.
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro RM_IHPSG13_2P_256x32_c2_bm_bist
+if {[info exists ::env(SRAM_MACRO)]} {
+    set macro $::env(SRAM_MACRO)
+}
 read_lef $lef_dir/sg13g2_tech.lef
 read_lef $lef_dir/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef $sram/lef/$macro.lef
 read_def $::env(SLACK_DEF)
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
 read_spef $::env(SLACK_SPEF)
 
 # CONSTRAINTS

@@ -2,12 +2,15 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
 import odb
 
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+COLUMNS = {"RM_IHPSG13_2P_256x32_c2_bm_bist": 4, "RM_IHPSG13_2P_512x32_c2_bm_bist": 2}
+NUMBERS = {2: "two", 4: "four"}
 BUFFER_MASTERS = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
 
@@ -83,6 +86,8 @@ def main():
     parser.add_argument("--adjust", action="append", default=[],
                         help="LAYER=FRACTION of tracks that global routing holds back")
     parser.add_argument("--pairs", type=int, default=12, help="unit pairs listed for each row")
+    parser.add_argument("--sram", default=os.environ.get("SRAM_MACRO", SRAM), choices=sorted(COLUMNS),
+                        help="the ring's macro")
     args = parser.parse_args(sys.argv[1:])
 
     db = odb.dbDatabase.create()
@@ -98,10 +103,11 @@ def main():
     # ROWS
     rows = collections.defaultdict(list)
     for inst in block.getInsts():
-        if inst.getMaster().getName() == SRAM:
+        if inst.getMaster().getName() == args.sram:
             rows[inst.getOrient()].append(inst.getBBox())
-    if sorted(len(boxes) for boxes in rows.values()) != [4, 4]:
-        sys.exit("row_crossings: expected two rows of four SRAMs")
+    per_row = COLUMNS[args.sram]
+    if sorted(len(boxes) for boxes in rows.values()) != [per_row, per_row]:
+        sys.exit(f"row_crossings: expected two rows of {NUMBERS[per_row]} SRAMs")
     spans = []
     for orient, boxes in sorted(rows.items(), key=lambda item: item[1][0].yMin()):
         name = "lower" if not spans else "upper"

@@ -2,9 +2,13 @@
 # parasitics that sign-off extracted for each corner.
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro RM_IHPSG13_2P_256x32_c2_bm_bist
+if {[info exists ::env(SRAM_MACRO)]} {
+    set macro $::env(SRAM_MACRO)
+}
 read_lef $lef_dir/sg13g2_tech.lef
 read_lef $lef_dir/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef $sram/lef/$macro.lef
 read_def $::env(SLACK_DEF)
 
 # CORNERS
@@ -12,7 +16,7 @@ read_def $::env(SLACK_DEF)
 set corner $::env(SLACK_CORNER)
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 # The SRAM's fast view is characterised at -55 C, the cells' at -40 C.
-read_liberty [lindex [glob $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_[join [lrange [split $corner _] 0 1] _]_*.lib] 0]
+read_liberty [lindex [glob $sram/lib/${macro}_[join [lrange [split $corner _] 0 1] _]_*.lib] 0]
 read_spef $::env(SLACK_SPEF)
 
 # CONSTRAINTS

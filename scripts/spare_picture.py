@@ -2,14 +2,24 @@
 """Picture of the spare pool of a layout and of the spares that an ECO wired."""
 
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 OUTPUT_PINS = {"X", "Y", "Q"}
 MARK_UM = 8
+
+
+def macro_size(path, name):
+    """Width and height of a macro from its LEF, in um."""
+    match = re.search(rf"^MACRO {name}\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(path).read(), re.S | re.M)
+    if not match:
+        sys.exit(f"FAIL  {path} gives no size for {name}")
+    return float(match.group(1)), float(match.group(2))
 
 
 def read_def(path):
@@ -43,7 +53,12 @@ def main():
     parser.add_argument("--map", required=True, help="the ECO stage's map of used spare flops")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--sram", default=os.environ.get("SRAM_MACRO", SRAM), help="the ring's macro")
+    parser.add_argument("--sram-lef", help="its LEF; by default the kit's")
     args = parser.parse_args()
+    sram_lef = args.sram_lef or os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                                             f"ihp-sg13g2/libs.ref/sg13g2_sram/lef/{args.sram}.lef")
+    sram_width, sram_height = macro_size(sram_lef, args.sram)
     units, die, places, masters, base_driven = read_def(args.base_def)
     _, _, eco_places, eco_masters, eco_driven = read_def(args.eco)
     del base_driven
@@ -60,7 +75,9 @@ def main():
     for name, master in masters.items():
         x, y = places[name]
         if master.startswith("RM_"):
-            top.shapes(layers["macro"]).insert(db.Box(x, y, x + int(702.83 * units), y + int(136.97 * units)))
+            if master != args.sram:
+                sys.exit(f"FAIL  {name} is a {master}, not a {args.sram}")
+            top.shapes(layers["macro"]).insert(db.Box(x, y, x + int(sram_width * units), y + int(sram_height * units)))
             continue
         if eco_masters.get(name) != master or eco_places.get(name) != (x, y):
             sys.exit(f"FAIL  {name} differs between the layouts")

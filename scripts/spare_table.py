@@ -2,6 +2,7 @@
 """Tabulate the spare pool of a layout by type and band, and the spares that an ECO wired."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -64,14 +65,17 @@ def main():
     parser.add_argument("--eco", help="an ECO revision's final DEF: count the spares it wired")
     parser.add_argument("--map", help="the ECO stage's map of used spare flops")
     parser.add_argument("--markdown", action="store_true", help="a Markdown table instead of an RST list table")
+    parser.add_argument("--sram", default=os.environ.get("SRAM_MACRO", SRAM), help="the ring's macro")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
     components, _ = read_def(args.def_file)
-    rows = sorted({y for master, _, y in components.values() if master == SRAM})
+    rows = sorted({y for master, _, y in components.values() if master == args.sram})
     if len(rows) < 2:
         raise SystemExit(f"{args.def_file}: fewer than two SRAM rows")
-    sram_height = sizes[SRAM][1]
+    if args.sram not in sizes:
+        raise SystemExit(f"no LEF size for {args.sram}")
+    sram_height = sizes[args.sram][1]
     bounds = (rows[0], rows[-1] + sram_height)
 
     spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
