@@ -506,6 +506,9 @@ function:
 # Outside CI: the model checker's runs take a few minutes.
 include murphi/model.mk
 
+# COMPACT DERIVATIVE CASES
+include compact/cases.mk
+
 # MUTANT PROOFS
 # Outside CI: each mutant that no test can catch is proved equal to the RTL at its unit's
 # ports, and a change that shows at the ports must come out as a difference (exit 1). On the
