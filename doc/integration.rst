@@ -517,3 +517,76 @@ Not done:
 
 - Reading the views into a chip, which does not exist. The Liberty models
   were not compared with flat timing of the block at a top.
+
+Compact derivative
+==================
+
+``titlis_lac_compact`` is the same block on a smaller die, with four
+512x32 SRAMs in place of eight 256x32 (*Titlis-LAC specification*,
+section Compact derivative). Its top module is ``titlis_lac`` with the same
+ports, and its views are named after the derivative
+(``titlis_lac_compact.lef``, ``titlis_lac_compact_slow.lib`` and so on).
+Both of its revisions, ``titlis_lac_compact`` and
+``titlis_lac_compact_eco``, share one outline and pin map.
+
+The core was frozen at the derivative's first synthesis at
+2,784.00 x 793.80 um. It sits 10.08 um inside the east and west edges and
+11.34 um inside the north and south edges, as in the released design, so
+the block is 2,804.16 x 816.48 um (2,289,541 um2). The pins keep the
+released design's edges, order, layers and stretches, given as shares of
+the edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Edge
+     - Stretch of the edge
+     - On the derivative
+   * - north (PIPE)
+     - 25% to 75% of the width
+     - x 701.0 to 2,103.1 um
+   * - south (samples)
+     - 45% to 90% of the width
+     - x 1,261.9 to 2,523.7 um
+   * - east, upper part (controller port)
+     - 55% to 95% of the height
+     - y 449.1 to 775.7 um
+   * - east, lower part (``trig_out``)
+     - 20% to 30% of the height
+     - y 204.1 um
+   * - west (scan)
+     - 15% to 85% of the height
+     - y 122.5 to 694.0 um
+
+The SRAMs stand at the west end of the block, so the chip's wiring over
+the block on TopMetal2 crosses them there. The grid's TopMetal1 straps and
+the feed points from the chip's TopMetal2 straps follow the same pitch and
+rules as in the released design (section Power).
+
+The derivative's trees are shorter than the released design's, since its
+core is narrower. The chip's clock tree must balance against these
+figures, the first entries of the derivative's base revision Liberty
+views from the working build of release 1.4, at the smallest slew and
+load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28
+
+   * - Corner
+     - ``sample_clk`` insertion, min and max (ns)
+     - ``pipe_clk`` insertion, min and max (ns)
+   * - slow
+     - 0.984, 1.174
+     - 1.077, 1.252
+   * - typ
+     - 0.611, 0.734
+     - 0.678, 0.786
+   * - fast
+     - 0.410, 0.486
+     - 0.457, 0.525
+
+The ECO revision's views were compared with the base revision's abstract:
+same outline and 212 pins on the same layers and places, in the LEF and in
+the final DEF.
