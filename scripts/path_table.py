@@ -174,7 +174,7 @@ def read_placement(def_path):
     for statement in def_section(text, "PINS", def_path).split(";"):
         match = re.match(r"\s*-\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
         if match:
-            ports[unescape(match.group(1))] = int(match.group(3)) / scale
+            ports[unescape(match.group(1))] = (int(match.group(2)) / scale, int(match.group(3)) / scale)
     return cells, ports
 
 
@@ -192,37 +192,44 @@ def macro_sizes(lef_paths):
 
 def sram_rows(cells, sizes, def_path):
     spans = []
-    for master, _, y, orientation in cells.values():
+    for master, x, y, orientation in cells.values():
         if master not in sizes:
             continue
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
-            height = width
-        spans.append((y, y + height))
+            width, height = height, width
+        spans.append((y, y + height, x, x + width))
     if not spans:
         raise Fault(f"{def_path}: no instance of " + ", ".join(sorted(sizes)))
 
-    # Macros whose spans overlap in y form one row
+    # Macros whose spans overlap in y form one row, as wide as its macros reach
     rows = []
-    for low, high in sorted(spans):
+    for low, high, left, right in sorted(spans):
         if rows and low < rows[-1][1]:
             rows[-1][1] = max(rows[-1][1], high)
+            rows[-1][2] = min(rows[-1][2], left)
+            rows[-1][3] = max(rows[-1][3], right)
         else:
-            rows.append([low, high])
+            rows.append([low, high, left, right])
     names = ["lower", "upper"] if len(rows) == 2 else [f"row {k + 1}" for k in range(len(rows))]
-    return [(name, low, high) for name, (low, high) in zip(names, rows)]
+    return [(name, *row) for name, row in zip(names, rows)]
 
 
 def crossed_rows(path, cells, ports, rows):
-    levels = []
+    places = []
     for name in path.cells:
         if name in cells:
-            levels.append(cells[name][2])
+            places.append(cells[name][1:3])
         elif name in ports:
-            levels.append(ports[name])
+            places.append(ports[name])
         else:
             raise Fault(f"{path.source}: {name} of the path to {path.end} is not in the layout")
-    return [name for name, low, high in rows if min(levels) < low and max(levels) >= high]
+    crossed = []
+    for name, low, high, left, right in rows:
+        levels = [y for x, y in places if left <= x <= right]
+        if levels and min(levels) < low and max(levels) >= high:
+            crossed.append(name)
+    return crossed
 
 
 # TABLE
@@ -292,12 +299,13 @@ def main():
     if not design:
         raise Fault(f"{def_path}: no DESIGN line")
     title = f"Worst paths of {design.group(1)}"
-    extents = ", ".join(f"{name} row y {low:.2f} to {high:.2f} um" for name, low, high in rows)
+    extents = ", ".join(f"{name} row y {low:.2f} to {high:.2f} um, x {left:.2f} to {right:.2f} um"
+                        for name, low, high, left, right in rows)
     out = [title, "=" * len(title), "",
            f"Mode {args.mode}. Setup at {args.setup_corner}, the {WORST_COUNT} worst endpoints of each clock. "
            f"Hold is the worst path of any clock over the corners {', '.join(corners)}. "
            f"Stages count the cells between start point and end point. A path crosses an SRAM row "
-           f"when it has cells both below and above it ({extents}).", ""]
+           f"when it has cells both below and above it within the row's width ({extents}).", ""]
 
     for clock in clocks:
         chosen = []
