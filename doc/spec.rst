@@ -1892,3 +1892,10 @@ metal-only attempt, so that a passing ECO revision of the derivative
 exists throughout. If three different, well-founded attempts in metal
 alone miss, the fallback ships, and the best metal-only result is listed
 as pending with what limits it.
+
+On the derivative's base the fallback wired 97 gates on spares and added
+34 cells, and the metal-only ECO met timing at its first attempt with
+146 pool spares, 9 gates freed by the change and 8 spare flops, five of
+them the counter cluster's (run record *Release 1.4*). Its sign-off
+configuration lists the counter's registers as retimed, because the check
+against the RTL does not pair spare flops under their pool names there.

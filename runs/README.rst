@@ -8,7 +8,7 @@ sign-off's extracted parasitics after routing. Sign-off runs 1 to 3 kept only th
 slack of all clocks, which their record gives. Overflow is that of a
 global route on Metal2 to Metal5, a trial one before routing. DRC counts the
 router's markers. Area counts standard cells without fill, and the
-eight SRAMs (770,133 um2) apart. The ECO rows route only the changed nets, whose global
+eight SRAMs (770,133 um2) apart, or the derivative's four (602,600 um2). The ECO rows route only the changed nets, whose global
 route overflow is not read. In the fresh runs WNS per clock comes from
 ``scripts/clock_slack.tcl`` on sign-off's parasitics and counts recovery checks too. The
 metal-only trials of release 1.3 give the ECO stage's own slack after its repair, worst over
@@ -48,4 +48,11 @@ metal-only trial T10       ECO stage           0.042                not read    
 release 1.3, fresh clone   GDS, sign-off       0.736                0.827              0.000     0.054      0         0         588,482          release_1_3.rst
 ECO, release 1.3           GDS, sign-off       0.150                0.827              0.000     0.049      not read  0         588,482          release_1_3.rst
 fallback, release 1.3      GDS, sign-off       0.364                0.827              0.000     0.053      not read  0         588,524          release_1_3.rst
+derivative, free placer    timing repair       1.566                0.192              0.000     not read   not run   not run   not read         release_1_4.rst
+derivative, locked reads   timing repair       1.043                0.526              0.000     not read   not run   not run   not read         release_1_4.rst
+derivative B1              GDS, part sign-off  1.268                0.181              0.000     0.010      0         0         not read         release_1_4.rst
+derivative B2              GDS, sign-off       1.540                0.464              0.000     0.023      0         0         548,373          release_1_4.rst
+derivative B2, fallback    GDS, sign-off       0.449                0.464              0.000     0.023      not read  0         548,096          release_1_4.rst
+derivative B2, ECO         GDS, sign-off       0.232                0.465              0.000     0.023      not read  0         548,373          release_1_4.rst
+derivative B3, ECO         ECO stage           -0.072               not read           not read  0.034      not read  not run   not read         skew_1_3.rst
 =========================  ==================  ===================  =================  ========  =========  ========  ========  ===============  ========================
