@@ -14,7 +14,106 @@ lost blocks in each header's spare byte. It is built from the base revision's fi
 by a functional ECO in metal and via layers alone, on the base revision's spare cells, so that
 both revisions share one set of base layers.
 
+Two designs are built from the same RTL and testbench. The released design `titlis_lac` has
+the ring of eight 256x32 SRAMs that the requirements name. The compact derivative
+`titlis_lac_compact` holds the same 8 KB ring in four 512x32 SRAMs of two blocks each, on a
+die 13% smaller; its function, ports, pin edges, modes, limits and power goal are the released
+design's (`doc/spec.rst`, Compact derivative). Each design has the base revision, the
+metal-only ECO revision and the ECO's all-layer fallback.
+
 ![Routed layout of the base revision, release 1.3](runs/routed.png)
+
+## Release 1.4
+
+Release 1.4 is commit e97338b. It adds the compact derivative in both revisions and
+leaves the released design as it was: `make released-defs` rebuilds the released base, ECO
+and fallback and compares their final DEFs with release 1.3's digests
+(`runs/release_1_3_defs.sha256`), and they are equal. The plan is in `doc/spec.rst` (Compact
+derivative) and its review in `doc/design_review.rst` (Derivative plan review, rows C1 to
+C5); `runs/release_1_4.rst` gives the derivative's floorplan, layouts, ECOs and worst paths,
+and `runs/skew_1_3.rst` the cause of release 1.3's clock skew.
+
+A fresh clone with an empty build folder ran `make signoff SIGNOFF_ARGS=--record CPUS=0-6` and
+`make signoff DESIGN=titlis_lac_compact SIGNOFF_ARGS=--record CPUS=7-13` side by side, in 149
+and 147 minutes. The clone started at 57842e9 and was brought to e97338b by a fast-forward while
+both ran, before either ECO revision's sign-off began; the commits between them change only
+documents and the derivative's ECO configuration (its `[[retimed]]` entry), which that
+sign-off read. All six configurations gave SIGNOFF PASS with the locked limits compared and the
+power goal met: `titlis_lac` 29 checks, `titlis_lac_eco_fallback` 30, `titlis_lac_eco` 30,
+`titlis_lac_compact` 29, `titlis_lac_compact_eco_fallback` 30 and `titlis_lac_compact_eco` 30
+(a `--record` run passes one check fewer than a plain run). The own checks, scan
+simulations, equivalence jobs, the ECO's own cases and both designs' views passed, and the
+released design's three final DEFs equalled release 1.3's digests. `runs/signoff.csv` is that
+run's record. The derivative's final DEFs are identical to those of the working build whose
+figures stand below. `signoff run --release` in the same clone passed on `titlis_lac` and `titlis_lac_compact` (30 checks each, the record compared); the four ECO configurations were still running at this commit.
+
+| | `titlis_lac` (release 1.3's layouts) | `titlis_lac_compact` |
+|---|---|---|
+| Ring | eight 256x32 SRAMs, 770,133 um2, slot s in SRAM s | four 512x32 SRAMs, 602,600 um2, slot s in SRAM s mod 4 |
+| Die, core | 3,009.12 x 876.96 um (2,638,938 um2), core 2,988.96 x 854.28 um | 2,804.16 x 816.48 um (2,289,541 um2; goal at most 2,430,000), core 2,784.00 x 793.80 um |
+| Cells (synthesis), cell area routed | 21,413, 588,482 um2 | 21,029, 548,373 um2 |
+| Utilization (routed) | 53.2% | 52.1% |
+| Power, base / ECO / fallback | 22.47 / 22.56 / 22.49 mW | 20.57 / 20.60 / 20.59 mW |
+| Setup, slow, `func` / `shift`: base | +0.736 / +1.119 ns | +0.464 / +1.172 ns |
+| the same: ECO (metal only) | +0.150 / +0.677 ns | +0.232 / +0.640 ns |
+| the same: fallback | +0.364 / +0.730 ns | +0.449 / +0.882 ns |
+| Hold, fast (worst corner): base / ECO / fallback | +0.054 / +0.049 / +0.053 ns | +0.023 / +0.023 / +0.023 ns |
+| SRAM read path (`B_CLK` to read-data register), slow | not limiting | +0.499 ns (base) |
+| Static IR drop, base | 0.046% | 0.050% |
+| Clock skew (slow) and SRAM clock slew, base / ECO | 0.251 / 0.273 ns, 0.131 ns | 0.206 / 0.205 ns, 0.137 ns |
+| Spare pool | 810 gates, 51 flops, 278 tie cells, 13,229 um2 | 788 gates, 57 flops (ten in a counter cluster), 272 tie cells, 13,370 um2 |
+| ECO's spares | 131 gates on pool spares, 18 on freed gates, 8 flops, 13 spare buffers in repair | 146 gates on pool spares, 9 on freed gates, 8 flops, 7 spare buffers in repair |
+| ECO, metal only: added, moved, removed, resized, nets rerouted | 0, 0, 0, 0, 502 | 0, 0, 0, 0, 534 |
+| Fallback: added, moved, removed, resized, nets rerouted | 67, 2, 69, 9, 403 | 34, 0, 71, 0, 414 |
+| Scan | 5,000 flops in eight chains | 4,878 flops in eight chains |
+| `scan_en` in shift, base | setup +17.78 ns, hold +0.108 ns (fast) | setup +25.25 ns, hold +0.167 ns (fast) |
+| Stream, overrun, trigger latency | 3,300 Mb/s, 0 blocks lost, 4 cycles | the same |
+
+Setup and hold of the derivative at every corner, worst over both clocks, in ns (sign-off
+runs of the working build at the release commit's layouts):
+
+| Mode, corner | Base | ECO (metal only) | Fallback |
+|---|---|---|---|
+| func, slow | setup +0.464, hold +0.055 | setup +0.232, hold +0.055 | setup +0.449, hold +0.054 |
+| func, typ | setup +1.261, hold +0.041 | setup +1.234, hold +0.041 | setup +1.251, hold +0.040 |
+| func, fast | setup +1.524, hold +0.023 | setup +1.508, hold +0.023 | setup +1.518, hold +0.023 |
+| shift, slow | setup +1.172, hold +0.055 | setup +0.640, hold +0.055 | setup +0.882, hold +0.054 |
+| shift, typ | setup +1.493, hold +0.041 | setup +1.469, hold +0.041 | setup +1.485, hold +0.040 |
+| shift, fast | setup +1.665, hold +0.023 | setup +1.651, hold +0.023 | setup +1.661, hold +0.023 |
+
+The derivative's pool by type and band (bands by height: under the lower SRAM row, between
+the rows' mid-lines, above the upper row, across the whole width), from
+`scripts/spare_table.py` on the final DEFs, with the spares that its ECO wired:
+
+| Type | South | Channel | North | All | Area (um2) | Wired by the ECO (south, channel, north) |
+|---|---|---|---|---|---|---|
+| `a21oi_1` | 8 | 67 | 16 | 91 | 826 | 0, 32, 0 |
+| `a21oi_2` | 0 | 9 | 0 | 9 | 131 | 0, 3, 0 |
+| `a22oi_1` | 4 | 55 | 8 | 67 | 729 | 0, 21, 0 |
+| `buf_4` | 4 | 37 | 8 | 49 | 711 | 0, 7, 0 |
+| `buf_8` | 0 | 9 | 0 | 9 | 212 | 0, 0, 0 |
+| `dlygate4sd3_1` | 4 | 28 | 8 | 40 | 653 | 0, 0, 0 |
+| `inv_1` | 12 | 111 | 24 | 147 | 800 | 0, 44, 0 |
+| `inv_4` | 0 | 9 | 0 | 9 | 98 | 0, 0, 0 |
+| `mux2_1` | 4 | 19 | 8 | 31 | 562 | 0, 0, 0 |
+| `nand2_1` | 8 | 40 | 16 | 64 | 464 | 0, 11, 0 |
+| `nand2_2` | 0 | 9 | 0 | 9 | 98 | 0, 0, 0 |
+| `nand3_1` | 4 | 29 | 8 | 41 | 372 | 0, 2, 0 |
+| `nor2_1` | 8 | 40 | 16 | 64 | 464 | 0, 9, 0 |
+| `nor2_2` | 0 | 9 | 0 | 9 | 98 | 0, 0, 0 |
+| `nor3_1` | 4 | 20 | 8 | 32 | 290 | 0, 0, 0 |
+| `o21ai_1` | 8 | 56 | 16 | 80 | 726 | 0, 24, 0 |
+| `xor2_1` | 4 | 25 | 8 | 37 | 537 | 0, 0, 0 |
+| `sdfrbpq_1` | 4 | 43 | 8 | 55 | 3493 | 0, 8, 0 |
+| `sdfrbpq_2` | 0 | 2 | 0 | 2 | 131 | 0, 0, 0 |
+| `tielo` | 24 | 192 | 56 | 272 | 1974 | 0, 0, 0 |
+| All | 100 | 809 | 208 | 1117 | 13370 | 0, 161, 0 |
+
+Commands for the derivative take `DESIGN=titlis_lac_compact` and build in `build/compact`.
+The two designs' sign-offs may run side by side in one clone, each pinned to its own cores:
+
+    make signoff CPUS=0-6
+    make signoff DESIGN=titlis_lac_compact CPUS=7-13
 
 ## Release 1.3
 
@@ -142,14 +241,31 @@ Setup and hold at every corner, worst over both clocks, in ns:
 
 ## Status
 
-Closed: both revisions of release 1.3 share one set of base layers. The ECO revision is wired
-in metal alone from the base's spare pool and signs off with the base layers kept, 0 cells
-added and 0 moved. The fallback, the all-layer ECO on the same base, also signs off. The power
-goal is met on all three, and the review's four faults of the plan (rows S1 to S4) are fixed in
-the plan and covered by runs or cases. Review row A3 is covered by a STOP sweep.
+Closed: release 1.4 adds the compact derivative in both revisions, each signed off with the
+locked limits compared and the power goal met, and leaves the released design's layouts as
+they were. The derivative's metal-only ECO met timing at its first attempt on its base. The
+review's five faults of the derivative's plan (rows C1 to C5) are fixed in the plan and
+covered by runs or cases, and the four findings of the release 1.3 review have their runs in
+`runs/release_1_4.rst` and `runs/skew_1_3.rst`. Both revisions of release 1.3 still share one
+set of base layers, as before.
 
 Open points, each with its reason:
 
+- The derivative's metal-only ECO revision lists the lost-block counter's registers under
+  `[[retimed]]`: sign-off's check against the RTL did not pair the spare flops that hold
+  them, while its check against the resynthesized RTL, the gate-level runs and the
+  equivalence job with the spare map prove them. Release 1.3's ECO revision needed no such
+  entry, and we did not find why this netlist differs.
+- The derivative's hold margin at the fast corner is 0.023 ns (an SRAM data input), against
+  0.054 ns in the released design; the flow's hold margin of 0.1 ns did not carry through to
+  sign-off there.
+- Release 1.3's clock skew (0.251 ns base, 0.273 ns ECO) stands, since its layouts are frozen;
+  the fix at its cause was tried on copies only (`runs/skew_1_3.rst`).
+- The ECO stage's bands and the spare table's bands are cut by height alone. In the
+  derivative the open core east of the SRAMs has no row to cross, so a band there is only a
+  strip of the core.
+- The kit's extra DRC rules, the stricter antenna deck and density were not run on the
+  derivative; `make eco-spare-map-cases` and the mutant proofs were not run on it.
 - The metal-only ECO closes setup with little in hand (see the table above), and its result
   moves by tenths of a nanosecond between pools that differ little, since every stage from
   placement on changes with the pool. A later change in metal alone must be judged by a whole
@@ -198,10 +314,12 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the equivalence with release 1.1's RTL, the gate-copy, spare-mapping and STOP-sweep cases, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation |
+| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the equivalence with release 1.1's RTL, the gate-copy, spare-mapping and STOP-sweep cases, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation; then the same for the compact derivative (`make ci-compact`), with the ring case of review row C3 |
 | `make gds` | the base revision from synthesis to GDS, each stage redone when its inputs' content changes |
 | `make eco-gds` | the ECO revision in metal alone: the patches of `eco/` applied to a copy, its synthesis, the timed mapping of the change onto spare types, and the ECO stage on the base revision's final layout; `ECO_VARIANT=fallback` builds the all-layer fallback |
-| `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); for the released design also the comparison of its final DEFs with release 1.3's; `DESIGN=titlis_lac_compact` for the derivative |
+| `make released-defs` | the released design's base, ECO and fallback rebuilt and their final DEFs compared with release 1.3's digests |
+| `make compact-slot-case` | the bench on a derivative whose macros hold slots 2k and 2k+1, which must fail at 16 channels and ratio 1 (review row C3) |
 | `make views-all` | GDS, netlist, LEF, Liberty and SPEF at three corners, and an SDC per mode, for both revisions, with the outline and pin comparison |
 | `make path-table`, `make path-table-cases` | the worst setup paths per clock and the worst hold path of a sign-off run (`REVISION_SIGNOFF`), with stage counts and SRAM row crossings, as an RST table for the run record; the cases show it failing on a folder without its timing section and on a cut report line |
 | `make scan-sim`, `make xsim` | scan shift through every chain, four-state reset simulation |
@@ -218,14 +336,15 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `titlis_lac` (base revision; changed after freeze by the fix in `runs/link_fix.rst` and the clock gates of release 1.2) |
+| `rtl/` | SystemVerilog, one module per file, top `titlis_lac` (base revision; changed after freeze by the fix in `runs/link_fix.rst` and the clock gates of release 1.2; `ring_sram_pair` is the derivative's ring) |
+| `compact/` | the derivative's design files, its floorplan, grid and placement hooks, flow settings and ring case |
 | `tb/`, `model/` | the self-checking testbench and its reference model |
 | `eco/` | the ECO revision's RTL and bench patches, its design file, and the ECO stage's scripts |
 | `constraints/` | the SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, timing ECO and view scripts and the flow settings |
 | `scripts/` | the project's own checks, the ECO's netlist comparison and report helpers |
 | `murphi/` | the protocol models |
-| `signoff/` | the sign-off configurations of both revisions and the locked limits |
+| `signoff/` | the sign-off configurations of both designs' revisions and the locked limits |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 | `tools/` | everything that names the implementation tools |
