@@ -224,6 +224,8 @@ The ECO revision gives up 0.59 ns of setup against its base at the slow corner i
 0.44 ns in `shift`. Its worst path is the lost-block counter's own increment, from one spare
 flop of the counter to another through nine spare stages: the counter's flops are spare flops
 spread over three slices of the channel, where release 1.2 placed new flops side by side. The
+clocks take 0.245 ns of that path, since it launches on the latest leaf of `sample_clk` and
+captures on a chain that the tree built for the pool's flops alone (`runs/skew_1_3.rst`). The
 next paths end at `u_capture_ctrl.valid_pairs` through the change's select logic on spares
 (`runs/release_1_3.rst`, worst paths). The fallback, with added cells beside their loads,
 gives up 0.37 ns.
