@@ -378,7 +378,19 @@ final DEFs are byte for byte the working build's. The released design's
 figures are release 1.3's. CI (``.ci/run`` with an empty HOME, clean clone
 of e97338b): 12 passed, 0 failed in 1,146 s.
 
-``signoff run --release`` in the same clone passed on ``titlis_lac`` and ``titlis_lac_compact`` (30 checks each, the record compared). The four ECO configurations were still running when this was written.
+``signoff run --release`` in the same clone (review finding 1):
+
+.. code-block:: text
+
+   SIGNOFF PASS titlis_lac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS titlis_lac_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS titlis_lac_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS titlis_lac_compact_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults
+
+On ``titlis_lac_eco`` and ``titlis_lac_compact_eco`` the release runs were
+still running when this was written, with every check passed so far
+(through LVS, DRC, grid, routing, macros, power and corners); their
+verdicts are not recorded here.
 
 Not run
 -------
