@@ -386,11 +386,11 @@ of e97338b): 12 passed, 0 failed in 1,146 s.
    SIGNOFF PASS titlis_lac_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS titlis_lac_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS titlis_lac_compact_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS titlis_lac_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-On ``titlis_lac_eco`` and ``titlis_lac_compact_eco`` the release runs were
-still running when this was written, with every check passed so far
-(through LVS, DRC, grid, routing, macros, power and corners); their
-verdicts are not recorded here.
+On ``titlis_lac_eco`` the release run was still running when this was
+written, with every check passed so far (through LVS, DRC, grid, routing,
+macros, bench and rtl); its verdict is not recorded here.
 
 Not run
 -------
