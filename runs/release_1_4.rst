@@ -387,10 +387,7 @@ of e97338b): 12 passed, 0 failed in 1,146 s.
    SIGNOFF PASS titlis_lac_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS titlis_lac_compact_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS titlis_lac_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
-
-On ``titlis_lac_eco`` the release run was still running when this was
-written, with every check passed so far (through LVS, DRC, grid, routing,
-macros, bench and rtl); its verdict is not recorded here.
+   SIGNOFF PASS titlis_lac_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Not run
 -------

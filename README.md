@@ -45,7 +45,7 @@ power goal met: `titlis_lac` 29 checks, `titlis_lac_eco_fallback` 30, `titlis_la
 simulations, equivalence jobs, the ECO's own cases and both designs' views passed, and the
 released design's three final DEFs equalled release 1.3's digests. `runs/signoff.csv` is that
 run's record. The derivative's final DEFs are identical to those of the working build whose
-figures stand below. `signoff run --release` in the same clone passed on `titlis_lac` and `titlis_lac_compact` (30 checks each, the record compared) and on `titlis_lac_eco_fallback`, `titlis_lac_compact_eco_fallback` and `titlis_lac_compact_eco` (31 each). On `titlis_lac_eco` it was still running at this commit, every check passed so far; its verdict is not recorded here.
+figures stand below. `signoff run --release` in the same clone passed on `titlis_lac` and `titlis_lac_compact` (30 checks each, the record compared) and on `titlis_lac_eco_fallback`, `titlis_lac_eco`, `titlis_lac_compact_eco_fallback` and `titlis_lac_compact_eco` (31 each).
 
 | | `titlis_lac` (release 1.3's layouts) | `titlis_lac_compact` |
 |---|---|---|
