@@ -11,3 +11,8 @@ export PDN_TCL = $(COMPACT_DIR)/pdn.tcl
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_post.tcl
+
+# TIMING ECO
+# Every end under 0.1 ns of hold at the fast corner on the routed extraction is repaired to
+# 0.1 ns, the margin that the repair before routing aims at on its estimates.
+export ECO_HOLD_MARGIN = 0.1

@@ -255,11 +255,20 @@ dict for {name master} $sizes { replace_cell $name $master }
 # HOLD REPAIR
 # The routed wires can leave an SRAM input a few picoseconds short of hold at the fast corner,
 # which the estimates before routing did not show. Only ends that miss by the extraction get
-# a hold buffer, with 0.03 ns in hand.
-if {[worst_slack fast min] < 0} {
+# a hold buffer, with 0.03 ns in hand. A design whose configuration sets ECO_HOLD_MARGIN
+# instead repairs every end under that slack, to that slack: the global routes' wire estimate
+# at the fast corner can stand far above the extraction (twice the capacitance on an SRAM's
+# data net in the compact derivative), so the repair before routing pads too little there.
+set hold_floor 0
+set hold_margin 0.03
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set hold_floor $::env(ECO_HOLD_MARGIN)
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+if {[worst_slack fast min] < $hold_floor} {
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-    repair_timing -hold -hold_margin 0.03 -hold_missed_only -skip_pin_swap -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap -skip_cell_moves -skip_placing_again
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} {
             dict set changed [$inst getName] [[$inst getMaster] getName]
