@@ -131,6 +131,9 @@ proc wire_spare {inst input output in_net out_net} {
 # BUFFERING
 # Only nets spanning more than buffer_span um get a buffer, since on a shorter wire the buffer
 # costs more than the weak driver, and a buffer never drives another, which only adds delay.
+# Nor does a buffer follow any driver of drive 4 or more: the pool's buffers drive no harder,
+# so the stage only adds its own delay (on the compact derivative a buf_4 behind an inv_4 cost
+# its path 0.08 ns).
 set buffer_span [expr {80 * $units}]
 set buffer_reach [expr {60 * $units}]
 proc net_span {net} {
@@ -156,6 +159,7 @@ proc buffer_net {net} {
     set place [centre [$driver getInst]]
     if {[net_span $net] < $::buffer_span} { return 0 }
     if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    if {[driver_strength $net] >= 4} { return 0 }
     set buffer [take_spare $::repair_buffers $place]
     if {$buffer eq ""} {
         puts "ECO: no free buffer in the [band_at $place] band for [$net getName]"
