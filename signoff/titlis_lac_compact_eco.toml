@@ -33,10 +33,3 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# RETIMED
-# The lost-block counter's registers are spare flops of the pool under their pool names, which
-# the check against the RTL does not pair with u_ring_write.lost_blocks, though the check
-# against the resynthesized RTL and the equivalence job with the ECO's spare map prove them.
-[[retimed]]
-registers = ["u_ring_write.lost_blocks*"]
-reason = "the ECO puts the counter's registers on spare flops that keep their pool names; the spare map names them for the equivalence job"
