@@ -25,6 +25,8 @@ DESIGN_DEFINES = RING_FOUR_MACROS
 FLOW_CONFIG = compact/config.mk
 FLOORPLAN_SCRIPT = compact/floorplan.py
 DESIGN_FLOW_FILES = $(wildcard compact/*.mk compact/*.tcl compact/*.py)
+SPARE_CASE_GATE = spare_channel_0_general_3
+SPARE_CASE_MISSING = spare_channel_9_general_flop_99
 else
 $(error unknown DESIGN $(DESIGN))
 endif
@@ -288,16 +290,16 @@ views-cases: $(VIEWS_REFERENCE) $(BUILD)/views/$(DESIGN)/$(DESIGN).v
 
 # SIGN-OFF
 # From a clean checkout: both revisions to GDS, the feed points for static IR drop, the sign-off
-# command on each, the project's own checks of what the command does not measure, and the
-# hand-off views. The ECO revision's fallback is signed off ahead of it, and the ECO's own cases
-# run on the layouts. Every part runs, and the target fails if any did. SIGNOFF_ARGS=--record
+# command on each, the project's own checks of what the command does not measure, the survivors
+# of its mutant draw against the proofs, and the hand-off views. The ECO revision's fallback is
+# signed off ahead of it, and the ECO's own cases run on the layouts. Every part runs, and the target fails if any did. SIGNOFF_ARGS=--record
 # renews the run record.
 SIGNOFF_DIR = $(BUILD)/signoff-full
 SIGNOFF_ARGS ?=
 LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
 .PHONY: signoff-base signoff-eco signoff-eco-fallback eco-cases views-all
 signoff:
-	scripts/run_checks.sh signoff-base signoff-eco-fallback signoff-eco eco-cases views-all \
+	scripts/run_checks.sh signoff-base mutant-survivors signoff-eco-fallback signoff-eco eco-cases views-all \
 		$(if $(filter titlis_lac,$(DESIGN)),released-defs)
 
 signoff-base: $(FINAL_GDS)
@@ -482,7 +484,7 @@ $(BUILD)/stamps/early.passed: $(BUILD)/stamps/early.sum
 # The lock, the bench with its coverage and mutants, then the flow through placement with its checks.
 FUNCTION_DIR = $(BUILD)/ci/function
 CI_TARGETS = function release-equiv gate-copy-cases eco-remap-cases eco-stop-sweep eco-stop-sweep-cases \
-	place place-check equiv early xsim ci-compact
+	drc-extra-cases mutant-survivors-cases place place-check equiv early xsim ci-compact
 .PHONY: ci ci-compact check-tools function model
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)
@@ -509,13 +511,62 @@ include murphi/model.mk
 # COMPACT DERIVATIVE CASES
 include compact/cases.mk
 
+# EXTRA DRC RULES AND STRICT ANTENNA DECK
+# Outside CI: the kit's extra DRC rules through the sign-off command (--only drc with
+# signoff/$(DESIGN)_drc.toml) and the stricter copy of the kit's antenna deck, on the final GDS
+# of the base revision, the metal-only ECO and the fallback, six runs side by side, each on its
+# own cores (REVISION:DRC_CPUS:ANTENNA_CPU). The summary in $(DRC_EXTRA_DIR)/summary.txt gives
+# rules, markers and time, and fails on any marker or any run that did not finish.
+DRC_EXTRA_DIR = $(BUILD)/drc-extra
+DRC_EXTRA_JOBS ?= base:0-2:9 eco:3-5:10 eco_fallback:6-8:11
+.PHONY: drc-extra drc-extra-cases
+drc-extra:
+	$(MAKE) --no-print-directory gds eco-gds
+	$(MAKE) --no-print-directory eco-gds ECO_VARIANT=fallback
+	scripts/drc_extra.sh signoff/$(DESIGN)_drc.toml $(DRC_EXTRA_DIR) $(PLACE_DIR)/results/ihp-sg13g2/$(TOP) \
+		$(DRC_EXTRA_JOBS)
+
+# The summary must pass on a clean record and fail on a strict antenna marker, a DRC marker, a
+# missing report and a GDS changed after the runs started; the deck's copy must fail on a deck
+# whose lines it cannot find.
+DRC_CASES = $(BUILD)/drc-extra-cases
+DRC_CASE_FILES = tests/cases/drc_extra
+drc-extra-cases:
+	rm -rf $(DRC_CASES)
+	for case in clean marker drc missing changed; do \
+		mkdir -p $(DRC_CASES)/$$case/signoff; \
+		cp $(DRC_CASE_FILES)/report.json $(DRC_CASES)/$$case/signoff/; \
+		cp $(DRC_CASE_FILES)/antenna_clean.lyrdb $(DRC_CASES)/$$case/antenna.lyrdb; \
+		echo "5 s" > $(DRC_CASES)/$$case/antenna.seconds; \
+		echo layout > $(DRC_CASES)/$$case/layout.gds; \
+		sha256sum $(DRC_CASES)/$$case/layout.gds > $(DRC_CASES)/$$case/gds.sha256; \
+	done
+	cp $(DRC_CASE_FILES)/antenna_marker.lyrdb $(DRC_CASES)/marker/antenna.lyrdb
+	sed -i 's/"value": 0/"value": 3/' $(DRC_CASES)/drc/signoff/report.json
+	rm $(DRC_CASES)/missing/signoff/report.json
+	echo other > $(DRC_CASES)/changed/layout.gds
+	python3 scripts/drc_extra_summary.py clean=$(DRC_CASES)/clean:$(DRC_CASES)/clean/layout.gds
+	for case in marker drc missing changed; do \
+		status=0; python3 scripts/drc_extra_summary.py $$case=$(DRC_CASES)/$$case:$(DRC_CASES)/$$case/layout.gds \
+			> $(DRC_CASES)/$$case.txt || status=$$?; cat $(DRC_CASES)/$$case.txt; \
+		test $$status -eq 1 && grep -q "^FAIL $$case" $(DRC_CASES)/$$case.txt || exit 1; \
+	done
+	grep -q 'strict antenna markers: Ant.b_Metal2 1' $(DRC_CASES)/marker.txt
+	grep -q '3 markers' $(DRC_CASES)/drc.txt
+	grep -q 'changed after the runs started' $(DRC_CASES)/changed.txt
+	sed 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.2 ? 1 : 0/' $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc \
+		> $(DRC_CASES)/other_antenna.drc
+	status=0; python3 scripts/strict_antenna.py $(DRC_CASES)/other_antenna.drc $(DRC_CASES)/strict.drc \
+		2> $(DRC_CASES)/deck.txt || status=$$?; cat $(DRC_CASES)/deck.txt; \
+		test $$status -eq 1 && grep -q 'matched 0 times' $(DRC_CASES)/deck.txt
+
 # MUTANT PROOFS
 # Outside CI: each mutant that no test can catch is proved equal to the RTL at its unit's
 # ports, and a change that shows at the ports must come out as a difference (exit 1). On the
 # link layer before its new-header offer took link_up, mutant 97's lemma must be found false.
 MUTANT_DIR = $(BUILD)/mutant-proofs
-MUTANT_CASES = $(wildcard tests/mutants/*.toml)
-.PHONY: mutant-proofs
+MUTANT_CASES = $(filter-out tests/mutants/unproved.toml,$(wildcard tests/mutants/*.toml))
+.PHONY: mutant-proofs mutant-survivors mutant-survivors-cases
 
 mutant-proofs:
 	failed=0; \
@@ -527,10 +578,24 @@ mutant-proofs:
 	mkdir -p $(MUTANT_DIR)/stale_offer; \
 	patch -s -o - rtl/link_layer.sv tests/cases/link_layer_stale_offer.patch \
 		> $(MUTANT_DIR)/stale_offer/link_layer.sv || failed=1; \
-	$(PIN) python3 scripts/mutant_proof.py tests/cases/mutant_proof_stale_offer.toml --out $(MUTANT_DIR)/stale_offer \
+	MUTANT_DIR=$(MUTANT_DIR) $(PIN) python3 scripts/mutant_proof.py tests/cases/mutant_proof_stale_offer.toml --out $(MUTANT_DIR)/stale_offer \
 		| tee $(MUTANT_DIR)/stale_offer.txt; \
 	grep -q "lemma: FALSE" $(MUTANT_DIR)/stale_offer.txt || failed=1; \
 	test $$failed -eq 0
+
+# SURVIVORS AND PROOFS
+# Each survivor of the base revision's sign-off draw has a proof case above or a row with its
+# reason in tests/mutants/unproved.toml. The check must fail on a report with a survivor that
+# has neither.
+SURVIVOR_REPORT ?= $(SIGNOFF_DIR)/report.json
+mutant-survivors:
+	python3 scripts/survivor_proofs.py $(SURVIVOR_REPORT)
+
+mutant-survivors-cases:
+	status=0; python3 scripts/survivor_proofs.py tests/cases/survivors_report.json \
+		> $(BUILD)/survivors_case.txt || status=$$?; cat $(BUILD)/survivors_case.txt; \
+	test $$status -eq 1 && grep -q '^survivor 1 (all): proof bulk_out_address_enable' $(BUILD)/survivors_case.txt \
+		&& grep -q '^FAIL  survivor 7 (all) has no proof and no reason' $(BUILD)/survivors_case.txt
 
 # OWN SIMULATIONS
 # A pattern shifted through every scan chain of the final netlist, and a four-state run of the
