@@ -17,6 +17,11 @@ def read_case(path):
     for key in ("top", "sources", "edit"):
         if key not in case:
             sys.exit(f"{path}: no '{key}'")
+    # A source may name a file that the caller writes into its build folder, as $MUTANT_DIR/...
+    for source in case["sources"]:
+        if "$" in os.path.expandvars(source):
+            sys.exit(f"{path}: {source} names an environment variable that is not set")
+    case["sources"] = [os.path.expandvars(source) for source in case["sources"]]
     return case
 
 
