@@ -583,6 +583,25 @@ mutant-proofs:
 	grep -q "lemma: FALSE" $(MUTANT_DIR)/stale_offer.txt || failed=1; \
 	test $$failed -eq 0
 
+# HOLD: WIRE ESTIMATE AGAINST EXTRACTION
+# Outside CI: one hold path at the fast corner (HOLD_FROM, HOLD_TO), timed on the global-route
+# database with the global routes' estimate, as the repair before detailed routing sees it,
+# and on the routed database with the extraction that the post-route stage reads.
+HOLD_FROM ?= u_ring_write.g_bus[0].bus_data[2]$$_DFF_P_
+HOLD_TO ?= g_ring[0].u_sram.u_macro/A_DIN[2]
+HOLD_DIR = $(BUILD)/hold-estimate
+HOLD_RUN = HOLD_FROM='$(HOLD_FROM)' HOLD_TO='$(HOLD_TO)' HOLD_SDC=$(abspath $(FLOW_SDC)) \
+	HOLD_ROUTE_SETUP=$(abspath flow/global_route_setup.tcl) $(PIN) $(LAYOUT_EXE) -no_splash -exit scripts/hold_estimate.tcl
+.PHONY: hold-estimate
+hold-estimate:
+	mkdir -p $(HOLD_DIR)
+	HOLD_DB=$(PLACE_RESULTS)/5_1_grt.odb HOLD_PARASITICS=estimate $(HOLD_RUN) > $(HOLD_DIR)/estimate.log 2>&1 \
+		|| { tail -n 5 $(HOLD_DIR)/estimate.log; false; }
+	HOLD_DB=$(PLACE_RESULTS)/5_route.odb HOLD_PARASITICS=extracted \
+		HOLD_SPEF_slow=$(PLACE_REPORTS)/5_4_eco/routed_slow.spef HOLD_SPEF_fast=$(PLACE_REPORTS)/5_4_eco/routed_fast.spef \
+		$(HOLD_RUN) > $(HOLD_DIR)/extracted.log 2>&1 || { tail -n 5 $(HOLD_DIR)/extracted.log; false; }
+	grep -h '^hold ' $(HOLD_DIR)/estimate.log $(HOLD_DIR)/extracted.log
+
 # SURVIVORS AND PROOFS
 # Each survivor of the base revision's sign-off draw has a proof case above or a row with its
 # reason in tests/mutants/unproved.toml. The check must fail on a report with a survivor that
