@@ -7,7 +7,7 @@
 # report that is missing or unread.
 set -u
 config=$1
-out=$2
+out=$(realpath -m "$2")
 results=$3
 shift 3
 deck=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
@@ -20,7 +20,8 @@ pids=()
 revisions=()
 for job in "$@"; do
     IFS=: read -r revision drc_cpus antenna_cpu <<< "$job"
-    gds=$results/$revision/6_final.gds
+    # The antenna deck opens its report relative to the GDS's folder, so both paths are absolute.
+    gds=$(realpath "$results/$revision/6_final.gds") || exit 1
     dir=$out/$revision
     mkdir -p "$dir"
     sha256sum "$gds" > "$dir/gds.sha256" || exit 1
