@@ -586,7 +586,8 @@ mutant-proofs:
 # HOLD: WIRE ESTIMATE AGAINST EXTRACTION
 # Outside CI: one hold path at the fast corner (HOLD_FROM, HOLD_TO), timed on the global-route
 # database with the global routes' estimate, as the repair before detailed routing sees it,
-# and on the routed database with the extraction that the post-route stage reads.
+# on the routed database with the extraction that the post-route stage reads before its
+# repair, and on the final database with sign-off's extraction from the base revision's run.
 HOLD_FROM ?= u_ring_write.g_bus[0].bus_data[2]$$_DFF_P_
 HOLD_TO ?= g_ring[0].u_sram.u_macro/A_DIN[2]
 HOLD_DIR = $(BUILD)/hold-estimate
@@ -600,7 +601,10 @@ hold-estimate:
 	HOLD_DB=$(PLACE_RESULTS)/5_route.odb HOLD_PARASITICS=extracted \
 		HOLD_SPEF_slow=$(PLACE_REPORTS)/5_4_eco/routed_slow.spef HOLD_SPEF_fast=$(PLACE_REPORTS)/5_4_eco/routed_fast.spef \
 		$(HOLD_RUN) > $(HOLD_DIR)/extracted.log 2>&1 || { tail -n 5 $(HOLD_DIR)/extracted.log; false; }
-	grep -h '^hold ' $(HOLD_DIR)/estimate.log $(HOLD_DIR)/extracted.log
+	HOLD_DB=$(PLACE_RESULTS)/6_final.odb HOLD_PARASITICS=extracted \
+		HOLD_SPEF_slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef HOLD_SPEF_fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
+		$(HOLD_RUN) > $(HOLD_DIR)/signoff.log 2>&1 || { tail -n 5 $(HOLD_DIR)/signoff.log; false; }
+	grep -h '^hold ' $(HOLD_DIR)/estimate.log $(HOLD_DIR)/extracted.log $(HOLD_DIR)/signoff.log
 
 # SURVIVORS AND PROOFS
 # Each survivor of the base revision's sign-off draw has a proof case above or a row with its

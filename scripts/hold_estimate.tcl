@@ -32,7 +32,7 @@ switch $::env(HOLD_PARASITICS) {
 set paths [find_timing_paths -path_delay min -corner fast -from [get_cells $::env(HOLD_FROM)] \
     -to [get_pins $::env(HOLD_TO)]]
 if {[llength $paths] == 0} { error "no timed path from $::env(HOLD_FROM) to $::env(HOLD_TO)" }
-puts [format "hold %s: %.4f ns from %s to %s" $::env(HOLD_PARASITICS) [get_property [lindex $paths 0] slack] \
+puts [format "hold %s on %s: %.4f ns from %s to %s" $::env(HOLD_PARASITICS) [file tail $::env(HOLD_DB)] [get_property [lindex $paths 0] slack] \
     $::env(HOLD_FROM) $::env(HOLD_TO)]
 report_checks -path_delay min -corner fast -from [get_cells $::env(HOLD_FROM)] -to [get_pins $::env(HOLD_TO)] \
     -format full_clock_expanded -fields {cap slew} -digits 4
