@@ -18,51 +18,51 @@ titlis_lac,wire_length_um,2.76113e+06
 titlis_lac_compact,bench_overrun_blocks,0
 titlis_lac_compact,bench_stream_mbps,3300
 titlis_lac_compact,bench_trigger_latency_cycles,4
-titlis_lac_compact,cell_area_um2,548373
+titlis_lac_compact,cell_area_um2,548513
 titlis_lac_compact,core_area_um2,2.20994e+06
 titlis_lac_compact,die_area_um2,2.28954e+06
 titlis_lac_compact,excepted_endpoints,3228
 titlis_lac_compact,exceptions,8
-titlis_lac_compact,hold_slack_ns,0.022996
+titlis_lac_compact,hold_slack_ns,0.071099
 titlis_lac_compact,max_delays_ns,9
 titlis_lac_compact,period_ns,7.272
-titlis_lac_compact,power_mw,20.5668
-titlis_lac_compact,setup_slack_ns,0.463722
+titlis_lac_compact,power_mw,20.5742
+titlis_lac_compact,setup_slack_ns,0.462866
 titlis_lac_compact,synth_cells,21029
 titlis_lac_compact,timed_endpoints,27410
-titlis_lac_compact,wire_length_um,1.89206e+06
+titlis_lac_compact,wire_length_um,1.89247e+06
 titlis_lac_compact_eco,bench_overrun_blocks,0
 titlis_lac_compact_eco,bench_stream_mbps,3300
 titlis_lac_compact_eco,bench_trigger_latency_cycles,4
-titlis_lac_compact_eco,cell_area_um2,548373
+titlis_lac_compact_eco,cell_area_um2,548513
 titlis_lac_compact_eco,core_area_um2,2.20994e+06
 titlis_lac_compact_eco,die_area_um2,2.28954e+06
 titlis_lac_compact_eco,excepted_endpoints,3228
 titlis_lac_compact_eco,exceptions,8
-titlis_lac_compact_eco,hold_slack_ns,0.023142
+titlis_lac_compact_eco,hold_slack_ns,0.066128
 titlis_lac_compact_eco,max_delays_ns,9
 titlis_lac_compact_eco,period_ns,7.272
-titlis_lac_compact_eco,power_mw,20.6031
-titlis_lac_compact_eco,setup_slack_ns,0.231478
+titlis_lac_compact_eco,power_mw,20.6111
+titlis_lac_compact_eco,setup_slack_ns,0.027828
 titlis_lac_compact_eco,synth_cells,21042
 titlis_lac_compact_eco,timed_endpoints,27426
-titlis_lac_compact_eco,wire_length_um,1.94061e+06
+titlis_lac_compact_eco,wire_length_um,1.94054e+06
 titlis_lac_compact_eco_fallback,bench_overrun_blocks,0
 titlis_lac_compact_eco_fallback,bench_stream_mbps,3300
 titlis_lac_compact_eco_fallback,bench_trigger_latency_cycles,4
-titlis_lac_compact_eco_fallback,cell_area_um2,548096
+titlis_lac_compact_eco_fallback,cell_area_um2,548235
 titlis_lac_compact_eco_fallback,core_area_um2,2.20994e+06
 titlis_lac_compact_eco_fallback,die_area_um2,2.28954e+06
 titlis_lac_compact_eco_fallback,excepted_endpoints,3228
 titlis_lac_compact_eco_fallback,exceptions,8
-titlis_lac_compact_eco_fallback,hold_slack_ns,0.022569
+titlis_lac_compact_eco_fallback,hold_slack_ns,0.06945
 titlis_lac_compact_eco_fallback,max_delays_ns,9
 titlis_lac_compact_eco_fallback,period_ns,7.272
-titlis_lac_compact_eco_fallback,power_mw,20.5871
-titlis_lac_compact_eco_fallback,setup_slack_ns,0.448948
+titlis_lac_compact_eco_fallback,power_mw,20.5931
+titlis_lac_compact_eco_fallback,setup_slack_ns,0.39647
 titlis_lac_compact_eco_fallback,synth_cells,21042
 titlis_lac_compact_eco_fallback,timed_endpoints,27426
-titlis_lac_compact_eco_fallback,wire_length_um,1.9073e+06
+titlis_lac_compact_eco_fallback,wire_length_um,1.90776e+06
 titlis_lac_eco,bench_overrun_blocks,0
 titlis_lac_eco,bench_stream_mbps,3300
 titlis_lac_eco,bench_trigger_latency_cycles,4
