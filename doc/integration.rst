@@ -191,6 +191,24 @@ There are two revisions, both in the same outline and pin map:
 Both revisions ship because the ECO's header format still waits on the
 host software's approval. The chip team chooses one at chip assembly.
 
+Metal fill and density
+----------------------
+
+Both designs are delivered without metal or active fill. The GDS holds
+the filler cells of the standard-cell rows and the SRAMs' own layout,
+and no fill shapes on any layer: the build's final stage takes the
+timing ECO's database where the stock flow would add density fill. The
+block's area is filled with the rest of the die by the chip's fill step,
+and the kit's density rules are checked on the chip's filled GDS, which
+is the step that judges density. The block's own density was therefore
+not checked, and the kit's density deck was not run on it.
+
+What was checked on the final GDS of each design's three revisions (base,
+metal-only ECO, fallback): the kit's main DRC rules in sign-off, and the
+kit's extra DRC rules and the stricter antenna deck by ``make drc-extra``
+(with ``DESIGN=titlis_lac_compact`` for the derivative). Their runs are
+recorded in the run records of releases 1.3 and 1.4.1.
+
 Building the views
 ------------------
 
@@ -567,8 +585,8 @@ rules as in the released design (section Power).
 The derivative's trees are shorter than the released design's, since its
 core is narrower. The chip's clock tree must balance against these
 figures, the first entries of the derivative's base revision Liberty
-views from the working build of release 1.4, at the smallest slew and
-load:
+views from the fresh build of release 1.4.1, at the smallest slew and
+load (release 1.4's differ by at most 2 ps):
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +597,7 @@ load:
      - ``pipe_clk`` insertion, min and max (ns)
    * - slow
      - 0.984, 1.174
-     - 1.077, 1.252
+     - 1.075, 1.252
    * - typ
      - 0.611, 0.734
      - 0.678, 0.786

@@ -1870,7 +1870,14 @@ for both revisions, and the die is 2,804.16 x 816.48 um = 2,289,541 um2,
 under the goal of 2,430,000 um2.
 
 The grid, the SRAM clock slew limit of 0.2 ns, the hold buffers at the
-SRAM inputs and the TopMetal2 rule are the released design's. The bands,
+SRAM inputs and the TopMetal2 rule are the released design's. The
+derivative's write buses each run to two macros, and the global routes'
+estimate puts about twice the extracted capacitance on those nets at the
+fast corner, so the hold margin of 0.1 ns that the repair before routing
+aims at does not survive routing there. The derivative's post-route stage
+therefore repairs hold once more on the routed extraction, every end under
+0.1 ns at the fast corner to 0.1 ns (``ECO_HOLD_MARGIN``); the released
+design repairs only ends that miss. The bands,
 slices, clock trunks, spare regions and the ECO's assignment rules are
 derived again from where the derivative's macros stand.
 
@@ -1896,6 +1903,9 @@ as pending with what limits it.
 On the derivative's base the fallback wired 97 gates on spares and added
 34 cells, and the metal-only ECO met timing at its first attempt with
 146 pool spares, 9 gates freed by the change and 8 spare flops, five of
-them the counter cluster's (run record *Release 1.4*). Its sign-off
-configuration lists the counter's registers as retimed, because the check
-against the RTL does not pair spare flops under their pool names there.
+them the counter cluster's (run record *Release 1.4*). On the base of
+release 1.4.1, whose hold repair after routing changed the routes that the
+ECO meets, the same ECO closes with 0 cells added and 0 moved at +0.028 ns
+of setup (run record *Release 1.4.1*). Its sign-off configuration lists
+no retimed registers: the check against the RTL pairs the counter's spare
+flops with their registers.

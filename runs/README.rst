@@ -55,4 +55,8 @@ derivative B2              GDS, sign-off       1.540                0.464       
 derivative B2, fallback    GDS, sign-off       0.449                0.464              0.000     0.023      not read  0         548,096          release_1_4.rst
 derivative B2, ECO         GDS, sign-off       0.232                0.465              0.000     0.023      not read  0         548,373          release_1_4.rst
 derivative B3, ECO         ECO stage           -0.072               not read           not read  0.034      not read  not run   not read         skew_1_3.rst
+derivative 1.4.1, ECO T1   GDS, part sign-off  -0.055               not read           -0.072    0.066      not read  not run   not read         release_1_4_1.rst
+derivative 1.4.1, fresh    GDS, sign-off       0.998                0.463              0.000     0.071      0         0         548,513          release_1_4_1.rst
+1.4.1 fallback, fresh      GDS, sign-off       0.396                0.463              0.000     0.069      not read  0         548,235          release_1_4_1.rst
+1.4.1 ECO, fresh           GDS, sign-off       0.028                0.464              0.000     0.066      not read  0         548,513          release_1_4_1.rst
 =========================  ==================  ===================  =================  ========  =========  ========  ========  ===============  ========================

@@ -138,6 +138,12 @@ configuration of the derivative's ECO revision now lists
 note advises for registers under other names, so that what the counter
 feeds rests on the check's random runs.
 
+Correction: that reading of the note was wrong, and the entry is gone in
+release 1.4.1. The check passed on the same netlist without the entry in
+every run made with its full effort; the failing run had cut its effort
+(run record *Release 1.4.1: the derivative's hand-off completed*, section
+The ``[[retimed]]`` entry of the derivative's ECO revision).
+
 The ECO revision's worst path is no longer the counter's increment. It
 ends at ``u_capture_ctrl.valid_pairs`` through the change's select logic
 on spares, as release 1.3's second paths did.

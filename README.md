@@ -23,6 +23,43 @@ metal-only ECO revision and the ECO's all-layer fallback.
 
 ![Routed layout of the base revision, release 1.3](runs/routed.png)
 
+## Release 1.4.1
+
+Release 1.4.1 is commit 184a804. It completes the compact derivative's hand-off
+(`runs/release_1_4_1.rst`) and leaves the released design's layouts as release 1.3's
+(`make released-defs` passed after every change to shared flow scripts, and in the fresh clone
+below).
+
+- Checks left out of release 1.4: `make drc-extra` runs the kit's extra DRC rules and the
+  stricter antenna deck on the final GDS of a design's base, metal-only ECO and fallback side by
+  side; on the derivative's three GDS the 862 DRC rules and the 31 antenna rules found no marker. `make eco-spare-map-cases` and `make mutant-proofs` pass
+  with `DESIGN=titlis_lac_compact`, and `make mutant-survivors`, now part of `make signoff`,
+  matches the derivative's six survivors with five proofs and mutant 4's listed reason. Both
+  designs are delivered without fill; density is judged on the filled chip
+  (`doc/integration.rst`, Metal fill and density).
+- The derivative's ECO revision no longer lists `[[retimed]]` registers: the registers were not
+  retimed, and sign-off's check against the RTL pairs the counter's spare flops whenever it runs
+  with its full effort; the one run that failed had cut its effort.
+- The derivative's hold margin at the SRAM data inputs went to the wire estimate: the repair
+  before routing saw +0.110 ns on the worst path where the extraction gives +0.020 ns, the
+  estimate having put twice the extracted capacitance on the bus net. The derivative's flow now
+  repairs hold on the routed extraction to 0.1 ns (`ECO_HOLD_MARGIN`); its base reads hold
+  +0.071 ns at sign-off (release 1.4: +0.023 ns). Its metal-only ECO, built again on that base
+  with 0 cells added and 0 moved, reads setup +0.028 ns (release 1.4: +0.232 ns).
+
+A fresh clone of 13bfded with an empty build folder ran `make signoff DESIGN=titlis_lac_compact
+SIGNOFF_ARGS=--record CPUS=0-6` in 161 minutes: SIGNOFF PASS on `titlis_lac_compact` (29 checks),
+`titlis_lac_compact_eco_fallback` (30) and `titlis_lac_compact_eco` (30), with the locked limits
+compared and the power goal met, and the own checks, scan simulations, equivalence jobs, the
+ECO's own cases and the views passed (6 passed, 0 failed). `runs/signoff.csv` is that run's
+record for the derivative; the released design's rows are release 1.4's. In the same clone `make released-defs` passed: the released base, ECO and fallback rebuilt from synthesis have release 1.3's final DEFs.
+`signoff run --release` in the same clone passed on `titlis_lac_compact` (30 checks, the record
+compared); the release runs of the derivative's ECO revision and fallback were still running when
+this was written, with every check that had ended passed. The commits from 13bfded to 184a804 add the hold-path target and its script, fix the antenna
+deck's paths in `make drc-extra` and renew `runs/signoff.csv` from this run; none changes a
+layout or a sign-off configuration.
+CI (`.ci/run` with an empty HOME, clean clone of a7d9899): 14 passed, 0 failed in 1,160 s.
+
 ## Release 1.4
 
 Release 1.4 is commit e97338b. It adds the compact derivative in both revisions and
@@ -44,42 +81,42 @@ power goal met: `titlis_lac` 29 checks, `titlis_lac_eco_fallback` 30, `titlis_la
 (a `--record` run passes one check fewer than a plain run). The own checks, scan
 simulations, equivalence jobs, the ECO's own cases and both designs' views passed, and the
 released design's three final DEFs equalled release 1.3's digests. `runs/signoff.csv` is that
-run's record. The derivative's final DEFs are identical to those of the working build whose
-figures stand below. `signoff run --release` in the same clone passed on `titlis_lac` and `titlis_lac_compact` (30 checks each, the record compared) and on `titlis_lac_eco_fallback`, `titlis_lac_eco`, `titlis_lac_compact_eco_fallback` and `titlis_lac_compact_eco` (31 each).
+run's record. The derivative's final DEFs were identical to those of the working build. The table below
+gives the derivative's figures of release 1.4.1; release 1.4's are in `runs/release_1_4.rst`. `signoff run --release` in the same clone passed on `titlis_lac` and `titlis_lac_compact` (30 checks each, the record compared) and on `titlis_lac_eco_fallback`, `titlis_lac_eco`, `titlis_lac_compact_eco_fallback` and `titlis_lac_compact_eco` (31 each).
 
-| | `titlis_lac` (release 1.3's layouts) | `titlis_lac_compact` |
+| | `titlis_lac` (release 1.3's layouts) | `titlis_lac_compact` (release 1.4.1) |
 |---|---|---|
 | Ring | eight 256x32 SRAMs, 770,133 um2, slot s in SRAM s | four 512x32 SRAMs, 602,600 um2, slot s in SRAM s mod 4 |
 | Die, core | 3,009.12 x 876.96 um (2,638,938 um2), core 2,988.96 x 854.28 um | 2,804.16 x 816.48 um (2,289,541 um2; goal at most 2,430,000), core 2,784.00 x 793.80 um |
-| Cells (synthesis), cell area routed | 21,413, 588,482 um2 | 21,029, 548,373 um2 |
+| Cells (synthesis), cell area routed | 21,413, 588,482 um2 | 21,029, 548,513 um2 |
 | Utilization (routed) | 53.2% | 52.1% |
-| Power, base / ECO / fallback | 22.47 / 22.56 / 22.49 mW | 20.57 / 20.60 / 20.59 mW |
-| Setup, slow, `func` / `shift`: base | +0.736 / +1.119 ns | +0.464 / +1.172 ns |
-| the same: ECO (metal only) | +0.150 / +0.677 ns | +0.232 / +0.640 ns |
-| the same: fallback | +0.364 / +0.730 ns | +0.449 / +0.882 ns |
-| Hold, fast (worst corner): base / ECO / fallback | +0.054 / +0.049 / +0.053 ns | +0.023 / +0.023 / +0.023 ns |
-| SRAM read path (`B_CLK` to read-data register), slow | not limiting | +0.499 ns (base) |
+| Power, base / ECO / fallback | 22.47 / 22.56 / 22.49 mW | 20.57 / 20.61 / 20.59 mW |
+| Setup, slow, `func` / `shift`: base | +0.736 / +1.119 ns | +0.463 / +1.172 ns |
+| the same: ECO (metal only) | +0.150 / +0.677 ns | +0.028 / +0.477 ns (release 1.4: +0.232 / +0.640 ns) |
+| the same: fallback | +0.364 / +0.730 ns | +0.397 / +0.821 ns |
+| Hold, fast (worst corner): base / ECO / fallback | +0.054 / +0.049 / +0.053 ns | +0.071 / +0.066 / +0.069 ns (release 1.4: +0.023 on each) |
+| SRAM read path (`B_CLK` to read-data register), slow | not limiting | +0.502 ns (base) |
 | Static IR drop, base | 0.046% | 0.050% |
-| Clock skew (slow) and SRAM clock slew, base / ECO | 0.251 / 0.273 ns, 0.131 ns | 0.206 / 0.205 ns, 0.137 ns |
+| Clock skew (slow) and SRAM clock slew, base / ECO | 0.251 / 0.273 ns, 0.131 ns | 0.206 / 0.204 ns, 0.137 ns |
 | Spare pool | 810 gates, 51 flops, 278 tie cells, 13,229 um2 | 788 gates, 57 flops (ten in a counter cluster), 272 tie cells, 13,370 um2 |
 | ECO's spares | 131 gates on pool spares, 18 on freed gates, 8 flops, 13 spare buffers in repair | 146 gates on pool spares, 9 on freed gates, 8 flops, 7 spare buffers in repair |
 | ECO, metal only: added, moved, removed, resized, nets rerouted | 0, 0, 0, 0, 502 | 0, 0, 0, 0, 534 |
-| Fallback: added, moved, removed, resized, nets rerouted | 67, 2, 69, 9, 403 | 34, 0, 71, 0, 414 |
+| Fallback: added, moved, removed, resized, nets rerouted | 67, 2, 69, 9, 403 | 34, 0, 71, 0, 417 |
 | Scan | 5,000 flops in eight chains | 4,878 flops in eight chains |
 | `scan_en` in shift, base | setup +17.78 ns, hold +0.108 ns (fast) | setup +25.25 ns, hold +0.167 ns (fast) |
 | Stream, overrun, trigger latency | 3,300 Mb/s, 0 blocks lost, 4 cycles | the same |
 
-Setup and hold of the derivative at every corner, worst over both clocks, in ns (sign-off
-runs of the working build at the release commit's layouts):
+Setup and hold of the derivative at every corner, worst over both clocks, in ns (the fresh
+clone's sign-off runs of release 1.4.1):
 
 | Mode, corner | Base | ECO (metal only) | Fallback |
 |---|---|---|---|
-| func, slow | setup +0.464, hold +0.055 | setup +0.232, hold +0.055 | setup +0.449, hold +0.054 |
-| func, typ | setup +1.261, hold +0.041 | setup +1.234, hold +0.041 | setup +1.251, hold +0.040 |
-| func, fast | setup +1.524, hold +0.023 | setup +1.508, hold +0.023 | setup +1.518, hold +0.023 |
-| shift, slow | setup +1.172, hold +0.055 | setup +0.640, hold +0.055 | setup +0.882, hold +0.054 |
-| shift, typ | setup +1.493, hold +0.041 | setup +1.469, hold +0.041 | setup +1.485, hold +0.040 |
-| shift, fast | setup +1.665, hold +0.023 | setup +1.651, hold +0.023 | setup +1.661, hold +0.023 |
+| func, slow | setup +0.463, hold +0.225 | setup +0.028, hold +0.221 | setup +0.396, hold +0.227 |
+| func, typ | setup +1.261, hold +0.142 | setup +1.237, hold +0.144 | setup +1.254, hold +0.143 |
+| func, fast | setup +1.524, hold +0.071 | setup +1.510, hold +0.066 | setup +1.520, hold +0.069 |
+| shift, slow | setup +1.172, hold +0.225 | setup +0.477, hold +0.221 | setup +0.821, hold +0.227 |
+| shift, typ | setup +1.493, hold +0.142 | setup +1.471, hold +0.144 | setup +1.487, hold +0.143 |
+| shift, fast | setup +1.665, hold +0.071 | setup +1.652, hold +0.066 | setup +1.662, hold +0.069 |
 
 The derivative's pool by type and band (bands by height: under the lower SRAM row, between
 the rows' mid-lines, above the upper row, across the whole width), from
@@ -243,35 +280,38 @@ Setup and hold at every corner, worst over both clocks, in ns:
 
 ## Status
 
-Closed: release 1.4 adds the compact derivative in both revisions, each signed off with the
-locked limits compared and the power goal met, and leaves the released design's layouts as
-they were. The derivative's metal-only ECO met timing at its first attempt on its base. The
-review's five faults of the derivative's plan (rows C1 to C5) are fixed in the plan and
-covered by runs or cases, and the four findings of the release 1.3 review have their runs in
-`runs/release_1_4.rst` and `runs/skew_1_3.rst`. Both revisions of release 1.3 still share one
-set of base layers, as before.
+Closed: release 1.4.1 completes the compact derivative's hand-off. Its three configurations
+are signed off from a fresh clone with the locked limits compared, the kit's extra DRC rules
+and the stricter antenna deck have run on its three GDS, its spare-map cases and mutant proofs
+pass, its ECO revision needs no `[[retimed]]` entry, and its hold margin at the SRAM inputs is
+back above 0.07 ns. Release 1.4 added the derivative and left the released design's layouts as
+they were, which release 1.4.1 keeps. The review's five faults of the derivative's plan (rows
+C1 to C5) are fixed in the plan and covered by runs or cases, and the four findings of the
+release 1.3 review have their runs in `runs/release_1_4.rst` and `runs/skew_1_3.rst`. Both
+revisions of each design share one set of base layers.
 
 Open points, each with its reason:
 
-- The derivative's metal-only ECO revision lists the lost-block counter's registers under
-  `[[retimed]]`: sign-off's check against the RTL did not pair the spare flops that hold
-  them, while its check against the resynthesized RTL, the gate-level runs and the
-  equivalence job with the spare map prove them. Release 1.3's ECO revision needed no such
-  entry, and we did not find why this netlist differs.
-- The derivative's hold margin at the fast corner is 0.023 ns (an SRAM data input), against
-  0.054 ns in the released design; the flow's hold margin of 0.1 ns did not carry through to
-  sign-off there.
+- Sign-off's check against the RTL (`rtl`) once failed on the derivative's metal-only ECO
+  netlist of release 1.4, in a full run under load, with the counter's spare flops left
+  unpaired; in that run it had read the RTL a second time and cut its proof's conflict limit
+  from 3,000 to 100. Every run of the check with its full effort passed on the same netlist,
+  and the `[[retimed]]` entry that release 1.4 added for it is gone
+  (`runs/release_1_4_1.rst`). A run of the check that cuts its effort again could fail the
+  same way; the ECO's equivalence job with the spare map stands beside it.
+- The derivative's metal-only ECO on the rebuilt base closes setup with little in hand: its
+  repair stopped at -0.034 ns on its own extraction, and sign-off reads +0.028 ns at slow in `func`.
+  Its greedy rounds follow the base's routes, so a small change of the base moves the result
+  by tenths of a nanosecond (-1.923 against -1.728 ns before the first round here), and a
+  round can make it worse; the stage keeps the last round, not the best.
 - Release 1.3's clock skew (0.251 ns base, 0.273 ns ECO) stands, since its layouts are frozen;
   the fix at its cause was tried on copies only (`runs/skew_1_3.rst`).
 - The ECO stage's bands and the spare table's bands are cut by height alone. In the
   derivative the open core east of the SRAMs has no row to cross, so a band there is only a
   strip of the core.
-- The kit's extra DRC rules, the stricter antenna deck and density were not run on the
-  derivative; `make eco-spare-map-cases` and the mutant proofs were not run on it.
-- The metal-only ECO closes setup with little in hand (see the table above), and its result
-  moves by tenths of a nanosecond between pools that differ little, since every stage from
-  placement on changes with the pool. A later change in metal alone must be judged by a whole
-  trial run on the base it meets, as the run record's trials were.
+- A later change in metal alone must be judged by a whole trial run on the base it meets, as
+  the run records' trials were: the released ECO also closes setup with little in hand, and
+  its result moved by tenths of a nanosecond between pools that differed little.
 - Sign-off's extraction read one routed tie net of a north cluster as partial on a trial base
   (six pins a tie cell there avoided it). The cause was not found, so a later layout can meet
   it again (`runs/release_1_3.rst`).
@@ -282,8 +322,9 @@ Open points, each with its reason:
 - The design comes out at about 21,400 cells before the pool, two thirds of the 31,000-cell
   estimate, with the trigger at its largest stage count. Nothing was added to reach the
   estimate; the pool's cells are spares.
-- Of the seven mutant survivors of the base bench, six are proved to change no port of their
-  unit (`make mutant-proofs`, `runs/mutants.rst`); the proof of mutant 1 assumes four rules of
+- Of the seven mutant survivors of the released design's base bench, six are proved to change
+  no port of their unit (`make mutant-proofs`, `runs/mutants.rst`), and of the derivative's six
+  survivors five are (`make mutant-survivors` matches each survivor with its proof); the proof of mutant 1 assumes four rules of
   the link's receive side from the interface specification rather than proving them. Mutant
   4 is observable at the PIPE, where it moves the decision after an NRDY or ERDY by a cycle;
   the interface leaves that cycle free, so no test from the specification catches it. Sign-off
@@ -298,8 +339,10 @@ Open points, each with its reason:
   routed balance and after every metal-only route, but is not balanced itself.
 - The STOP sweep of review row A3 runs on the ECO revision's RTL only; sign-off's bench and its
   netlist simulations do not run it, because it watches the capture control from its own top.
-- Density rules are not checked. The kit's extra DRC rules and the stricter antenna deck run by
-  hand, outside `make signoff` (`runs/release_1_3.rst`).
+- Density is not checked on the block: both designs are delivered without fill, and the chip's
+  fill step and density check judge it on the filled chip (`doc/integration.rst`, Metal fill
+  and density). The kit's extra DRC rules and the stricter antenna deck run outside
+  `make signoff`, by `make drc-extra` (about 80 minutes on the derivative), not in CI.
 - The static IR drop assumes the chip's TopMetal2 straps at the pitch and offsets that
   `doc/integration.rst` states.
 - A gap of 2^24 cycles in `sample_valid`, and a whole block at the largest decimation ratio,
@@ -316,10 +359,10 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the equivalence with release 1.1's RTL, the gate-copy, spare-mapping and STOP-sweep cases, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation; then the same for the compact derivative (`make ci-compact`), with the ring case of review row C3 |
+| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the equivalence with release 1.1's RTL, the gate-copy, spare-mapping and STOP-sweep cases, the cases of the extra-DRC summary and of the survivor match, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation; then the same for the compact derivative (`make ci-compact`), with the ring case of review row C3 |
 | `make gds` | the base revision from synthesis to GDS, each stage redone when its inputs' content changes |
 | `make eco-gds` | the ECO revision in metal alone: the patches of `eco/` applied to a copy, its synthesis, the timed mapping of the change onto spare types, and the ECO stage on the base revision's final layout; `ECO_VARIANT=fallback` builds the all-layer fallback |
-| `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); for the released design also the comparison of its final DEFs with release 1.3's; `DESIGN=titlis_lac_compact` for the derivative |
+| `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the survivors of the base run's mutant draw against the proofs, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); for the released design also the comparison of its final DEFs with release 1.3's; `DESIGN=titlis_lac_compact` for the derivative |
 | `make released-defs` | the released design's base, ECO and fallback rebuilt and their final DEFs compared with release 1.3's digests |
 | `make compact-slot-case` | the bench on a derivative whose macros hold slots 2k and 2k+1, which must fail at 16 channels and ratio 1 (review row C3) |
 | `make views-all` | GDS, netlist, LEF, Liberty and SPEF at three corners, and an SDC per mode, for both revisions, with the outline and pin comparison |
@@ -330,7 +373,10 @@ The test command is `make ci` (run by `.ci/run`).
 | `make eco-spare-cases` | the metal-only ECO stage with the channel band's `a22oi_1` spares held back, which must stop naming that band and type |
 | `make eco-spare-map-cases` | the equivalence job's spare step on bad maps and an untied spare, and the job on a map with two registers traded, which must not pass (about 25 minutes, outside CI and `make signoff`) |
 | `make eco-stop-sweep`, `make eco-stop-sweep-cases` | STOPs steered to every cycle around two block openings of the ECO revision's RTL from four random starts, and a copy whose `valid_pairs` takes the keep decision a cycle late, which must fail it (under a minute each on four cores) |
-| `make model`, `make mutant-proofs` | the two protocol models and the mutant proofs (outside CI) |
+| `make model`, `make mutant-proofs` | the two protocol models and the mutant proofs (outside CI; `DESIGN=titlis_lac_compact` runs the same proofs from the derivative's build folder) |
+| `make mutant-survivors`, `make mutant-survivors-cases` | the survivors of a sign-off run's mutant draw (`SURVIVOR_REPORT`, by default the base revision's run of `make signoff`) matched with the proof cases and with the listed reasons in `tests/mutants/unproved.toml`, and a report with an unproved survivor that must fail it |
+| `make drc-extra`, `make drc-extra-cases` | the kit's extra DRC rules (through `signoff run signoff/DESIGN_drc.toml --only drc`) and the stricter antenna deck on the final GDS of the base, metal-only ECO and fallback, six runs side by side on pinned cores (`DRC_EXTRA_JOBS`, by default `base:0-2:9 eco:3-5:10 eco_fallback:6-8:11`), outside CI; about an hour; the cases show the summary failing on a marker, a DRC count, a missing report, a changed GDS and a deck it cannot edit |
+| `make hold-estimate` | one hold path at the fast corner (`HOLD_FROM`, `HOLD_TO`) timed with the global routes' wire estimate and with the routed extraction (outside CI) |
 
 `build/` holds every result and is not committed; it may be a link to a larger disk.
 
