@@ -203,11 +203,15 @@ and the kit's density rules are checked on the chip's filled GDS, which
 is the step that judges density. The block's own density was therefore
 not checked, and the kit's density deck was not run on it.
 
-What was checked on the final GDS of each design's three revisions (base,
-metal-only ECO, fallback): the kit's main DRC rules in sign-off, and the
-kit's extra DRC rules and the stricter antenna deck by ``make drc-extra``
-(with ``DESIGN=titlis_lac_compact`` for the derivative). Their runs are
-recorded in the run records of releases 1.3 and 1.4.1.
+The kit's main DRC rules run in sign-off on every revision's final GDS.
+The kit's extra DRC rules and the stricter antenna deck run outside
+sign-off, by ``make drc-extra`` (with ``DESIGN=titlis_lac_compact`` for
+the derivative), on the base, metal-only ECO and fallback GDS. On the
+derivative they found no marker on all three (run record *Release
+1.4.1*). On the released design they found none on the base and ECO
+revisions of release 1.3 (run record *Release 1.3*); on its fallback the
+strict antenna deck found none, and the extra rules' run had not ended
+when release 1.4.1 was recorded.
 
 Building the views
 ------------------

@@ -25,18 +25,20 @@ metal-only ECO revision and the ECO's all-layer fallback.
 
 ## Release 1.4.1
 
+![Routed layout of the derivative's base revision, release 1.4.1](runs/compact_1_4_1_routed.png)
+
 Release 1.4.1 is commit 184a804. It completes the compact derivative's hand-off
-(`runs/release_1_4_1.rst`) and leaves the released design's layouts as release 1.3's
-(`make released-defs` passed after every change to shared flow scripts, and in the fresh clone
-below).
+(`runs/release_1_4_1.rst`) and leaves the released design's layouts as release 1.3's (`make
+released-defs` passed after every change to shared flow scripts, and in the fresh clone below).
 
 - Checks left out of release 1.4: `make drc-extra` runs the kit's extra DRC rules and the
   stricter antenna deck on the final GDS of a design's base, metal-only ECO and fallback side by
-  side; on the derivative's three GDS the 862 DRC rules and the 31 antenna rules found no marker. `make eco-spare-map-cases` and `make mutant-proofs` pass
-  with `DESIGN=titlis_lac_compact`, and `make mutant-survivors`, now part of `make signoff`,
-  matches the derivative's six survivors with five proofs and mutant 4's listed reason. Both
-  designs are delivered without fill; density is judged on the filled chip
-  (`doc/integration.rst`, Metal fill and density).
+  side; on the derivative's three GDS the 862 DRC rules and the 31 antenna rules found no
+  marker. `make eco-spare-map-cases` and `make mutant-proofs` pass with
+  `DESIGN=titlis_lac_compact`, and `make mutant-survivors`, now part of `make signoff`, matches
+  the derivative's six survivors with five proofs and mutant 4's listed reason. Both designs are
+  delivered without fill; density is judged on the filled chip (`doc/integration.rst`, Metal
+  fill and density).
 - The derivative's ECO revision no longer lists `[[retimed]]` registers: the registers were not
   retimed, and sign-off's check against the RTL pairs the counter's spare flops whenever it runs
   with its full effort; the one run that failed had cut its effort.
@@ -48,17 +50,19 @@ below).
   with 0 cells added and 0 moved, reads setup +0.028 ns (release 1.4: +0.232 ns).
 
 A fresh clone of 13bfded with an empty build folder ran `make signoff DESIGN=titlis_lac_compact
-SIGNOFF_ARGS=--record CPUS=0-6` in 161 minutes: SIGNOFF PASS on `titlis_lac_compact` (29 checks),
-`titlis_lac_compact_eco_fallback` (30) and `titlis_lac_compact_eco` (30), with the locked limits
-compared and the power goal met, and the own checks, scan simulations, equivalence jobs, the
-ECO's own cases and the views passed (6 passed, 0 failed). `runs/signoff.csv` is that run's
-record for the derivative; the released design's rows are release 1.4's. In the same clone `make released-defs` passed: the released base, ECO and fallback rebuilt from synthesis have release 1.3's final DEFs.
-`signoff run --release` in the same clone passed on `titlis_lac_compact` (30 checks, the record
-compared); the release runs of the derivative's ECO revision and fallback were still running when
-this was written, with every check that had ended passed. The commits from 13bfded to 184a804 add the hold-path target and its script, fix the antenna
-deck's paths in `make drc-extra` and renew `runs/signoff.csv` from this run; none changes a
-layout or a sign-off configuration.
-CI (`.ci/run` with an empty HOME, clean clone of a7d9899): 14 passed, 0 failed in 1,160 s.
+SIGNOFF_ARGS=--record CPUS=0-6` in 161 minutes: SIGNOFF PASS on `titlis_lac_compact` (29
+checks), `titlis_lac_compact_eco_fallback` (30) and `titlis_lac_compact_eco` (30), with the
+locked limits compared and the power goal met, and the own checks, scan simulations, equivalence
+jobs, the ECO's own cases and the views passed (6 passed, 0 failed). `runs/signoff.csv` is that
+run's record for the derivative; the released design's rows are release 1.4's. In the same clone
+`make released-defs` passed: the released base, ECO and fallback rebuilt from synthesis have
+release 1.3's final DEFs. `signoff run --release` in the same clone passed on
+`titlis_lac_compact` (30 checks, the record compared); the release runs of the derivative's ECO
+revision and fallback were still running when this was written, with every check that had ended
+passed. The commits from 13bfded to 184a804 add the hold-path target and its script, fix the
+antenna deck's paths in `make drc-extra` and renew `runs/signoff.csv` from this run; none
+changes a layout or a sign-off configuration. CI (`.ci/run` with an empty HOME, clean clone of
+a7d9899): 14 passed, 0 failed in 1,160 s.
 
 ## Release 1.4
 
