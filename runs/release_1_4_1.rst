@@ -350,11 +350,11 @@ run's ``runs/signoff.csv``):
 .. code-block:: text
 
    SIGNOFF PASS titlis_lac_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults      (2,371 s)
+   SIGNOFF PASS titlis_lac_compact_eco: 31 passed; not applicable: rebuilt, levels, faults          (7,623 s)
 
-The release runs of ``titlis_lac_compact_eco`` and
-``titlis_lac_compact_eco_fallback`` had passed every check that had
-ended (11 each, among them lvs, drc, frozen and placement) when this was
-written; their results follow below when they end.
+The release run of ``titlis_lac_compact_eco_fallback`` had passed every
+check that had ended (13, among them lvs, drc, routing and frozen) when
+this was written; its result follows below when it ends.
 
 CI (``.ci/run`` with an empty HOME, clean clone of a7d9899): 14 passed, 0
 failed in 1,160 s.

@@ -57,9 +57,9 @@ jobs, the ECO's own cases and the views passed (6 passed, 0 failed). `runs/signo
 run's record for the derivative; the released design's rows are release 1.4's. In the same clone
 `make released-defs` passed: the released base, ECO and fallback rebuilt from synthesis have
 release 1.3's final DEFs. `signoff run --release` in the same clone passed on
-`titlis_lac_compact` (30 checks, the record compared); the release runs of the derivative's ECO
-revision and fallback were still running when this was written, with every check that had ended
-passed. The commits from 13bfded to 184a804 add the hold-path target and its script, fix the
+`titlis_lac_compact` (30 checks, the record compared) and `titlis_lac_compact_eco` (31); the
+release run of the fallback was still running when this was written, with every check that had
+ended passed. The commits from 13bfded to 184a804 add the hold-path target and its script, fix the
 antenna deck's paths in `make drc-extra` and renew `runs/signoff.csv` from this run; none
 changes a layout or a sign-off configuration. CI (`.ci/run` with an empty HOME, clean clone of
 a7d9899): 14 passed, 0 failed in 1,160 s.
