@@ -173,10 +173,11 @@ counter's registers on spare flops under the pool's names. The check's
 documentation (``signoff help logic``, equiv and rtl) gives ``[[retimed]]``
 for registers that synthesis moved, and says that renamed registers are
 handled, so the entry had no ground, and release 1.4's record was wrong to
-read the check's note as advising it. The entry is gone (893c99d). No
-pending row stands for it, since nothing fails without it on the
-revision of this release (below); the way the one run failed stays on the
-open list. The comparison of the eight flops and their cones in the two
+read the check's note as advising it. The entry is gone (893c99d). The
+same failure came back in this release's release run of the fallback
+(below), so the check's fault stands as a pending row with a 'tool:'
+reason for both ECO configurations, and the equivalence job with the
+spare map stands in for it. The comparison of the eight flops and their cones in the two
 metal-only netlists, which the cause would have needed had the netlist
 been at fault, was not made.
 
@@ -352,9 +353,32 @@ run's ``runs/signoff.csv``):
    SIGNOFF PASS titlis_lac_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults      (2,371 s)
    SIGNOFF PASS titlis_lac_compact_eco: 31 passed; not applicable: rebuilt, levels, faults          (7,623 s)
 
-The release run of ``titlis_lac_compact_eco_fallback`` had passed every
-check that had ended (13, among them lvs, drc, routing and frozen) when
-this was written; its result follows below when it ends.
+The release run of ``titlis_lac_compact_eco_fallback`` failed, on the
+check against the RTL, in the same way as the one failing run of release
+1.4 (above): it ran on two cores for most of its 8,460 s, read the RTL a
+second time, ended its proof at a conflict limit of 100 and left the
+counter's spare flops without a partner:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 8178 s
+           fail registers: 16 of 4821 registers' next states differ from the RTL: u_ring_write.g_bus[0].bus_data[24], ...
+           note: 17 registers of the RTL have no partner: u_ring_write.lost_blocks[7], u_usb_link.u_pipe_rx.align_window[8], ...
+           note: 8 registers of the final netlist have no partner: spare_channel_2_counter_flop_50, ...
+   SIGNOFF FAIL titlis_lac_compact_eco_fallback (not signed off): 30 passed; failed: rtl; not applicable: rebuilt, levels, faults
+
+Every other check of that run passed. On the same netlist, ``signoff
+run signoff/titlis_lac_compact_eco_fallback.toml --only rtl`` on seven
+cores of its own passed right after (7 of 7 items in 128 s, conflict
+limit 3,000, 34 of 15,813 points on random runs, 43 lines in
+``points.txt``), as the fresh clone's full sign-off of the fallback had.
+The fault is the check's, seen now twice, on the metal-only revision of
+release 1.4 and on this fallback, whose counter also sits on spare flops.
+It stands in ``tb/pending`` (the list of open items that the sign-off
+command reads) for both ECO configurations, with a reason that starts
+with 'tool:'; the ECO's equivalence job with the spare map (``make
+eco-equiv``, run by ``make signoff`` for both variants) stands in for it.
+The fallback's release run was not repeated.
 
 CI (``.ci/run`` with an empty HOME, clean clone of a7d9899): 14 passed, 0
 failed in 1,160 s.
@@ -375,4 +399,8 @@ What failed or was not checked
 - ``make drc-extra`` on the released design's three GDS was started
   beside the release runs, on one core for each revision; its strict
   antenna decks found no marker (31 rules; 1,878, 1,837 and 1,890 s), and
-  its extra rules had not ended when this was written.
+  its extra rules were stopped unfinished after 140 minutes, when this
+  record was closed. The released fallback has not been through the
+  extra rules.
+- The fallback's release run failed on the check against the RTL (the
+  tool's fault above) and was not repeated.
