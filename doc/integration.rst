@@ -210,8 +210,8 @@ the derivative), on the base, metal-only ECO and fallback GDS. On the
 derivative they found no marker on all three (run record *Release
 1.4.1*). On the released design they found none on the base and ECO
 revisions of release 1.3 (run record *Release 1.3*); on its fallback the
-strict antenna deck found none, and the extra rules' run had not ended
-when release 1.4.1 was recorded.
+strict antenna deck found none, and the extra rules' run was stopped
+unfinished when release 1.4.1 was recorded.
 
 Building the views
 ------------------

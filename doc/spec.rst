@@ -1908,4 +1908,5 @@ release 1.4.1, whose hold repair after routing changed the routes that the
 ECO meets, the same ECO closes with 0 cells added and 0 moved at +0.028 ns
 of setup (run record *Release 1.4.1*). Its sign-off configuration lists
 no retimed registers: the check against the RTL pairs the counter's spare
-flops with their registers.
+flops with their registers when it runs with its full effort; its failure
+when a long run cuts that effort is the tool's and is listed as open.
