@@ -255,8 +255,7 @@ extraction then read +0.098 ns. Sign-off reads +0.071 ns for the base's
 worst hold at the fast corner, now at an input port (``sample_valid``
 into ``u_sample_in.port_valid``, with its port budget), and no SRAM input
 is among the five worst hold ends of ``sample_clk`` (the fifth at +0.084
-ns).
-``make hold-estimate`` reads +0.135 ns for the same path on the final
+ns). ``make hold-estimate`` reads +0.135 ns for the same path on the final
 database with sign-off's extraction. The stage's list of changed cells
 leaves out the 12 that the repair resized; their nets were routed again
 after the repair removed their wires (its own message), and sign-off's
@@ -269,27 +268,24 @@ first round, against -1.728 ns on release 1.4's base). The rounds brought
 it to -0.023 ns after the sixth round, then made it worse; the tenth round
 put a spare ``buf_4`` behind the ``inv_4`` ``rebuffer8003`` and ended at
 -0.114 ns, which sign-off read as -0.055 ns (``--only slack``; trial T1
-in the run table). A buffer
-of the pool drives no harder than such a driver, so the stage now puts no
+in the run table). A buffer of the pool drives no harder than such a driver, so the stage now puts no
 spare buffer behind a driver of drive 4 or more, as it already put none
 behind a buffer (59c1c15; the released ECO's layout is unchanged). The
 stage then stops after the eighth round at -0.034 ns on its own
-extraction. Sign-off reads setup +0.028 ns at
-slow in ``func`` (release 1.4: +0.232 ns) and +0.477 ns in ``shift``
+extraction. Sign-off reads setup +0.028 ns at slow in ``func`` (release 1.4: +0.232 ns) and +0.477 ns in ``shift``
 (+0.640 ns), and hold +0.066 ns at fast (+0.023 ns). The revision adds,
 moves, removes and resizes no cell; 534 nets are routed again, and the
 repair took 7 spare buffers and made 7 moves to nearer or larger spares.
 Its worst path runs from ``u_pipe_reset_seen.u_sync.q`` to
 ``u_capture_ctrl.valid_pairs[3]`` through the change's select logic on
-spares, 13 stages of it on spares and rewired gates, where release 1.4's ended at
-``valid_pairs[4]`` on another spare. The fallback, built on the same base,
+spares, 13 stages of it on spares and rewired gates, as release 1.4's
+worst path also ended at ``valid_pairs``. The fallback, built on the same base,
 reads setup +0.397 ns (+0.449 ns), hold +0.069 ns, with 34 cells added, 0
 moved, 71 removed and 417 nets routed again.
 
 So the derivative's base got its hold margin back and its metal-only ECO
-revision gave up setup margin: both now pass with less than 0.03 ns in
-hand at one end, the ECO at setup, where release 1.4's base was short at
-hold. No further change was made to the ECO's repair. Keeping the best
+revision gave up setup margin. Release 1.4 had less than 0.03 ns in hand
+at the base's hold; release 1.4.1 has it at the metal-only ECO's setup. No further change was made to the ECO's repair. Keeping the best
 round instead of the last would have given the sixth round's -0.023 ns on
 the stage's own extraction; that change was not made, and the rounds'
 dependence on the base's routes stays on the open list.
