@@ -377,7 +377,8 @@ eco-equiv``, run by ``make signoff`` for both variants) stands in for it.
 The fallback's release run was not repeated.
 
 CI (``.ci/run`` with an empty HOME, clean clone of a7d9899): 14 passed, 0
-failed in 1,160 s.
+failed in 1,160 s; on a clean clone of 84c2468, with ``tb/pending``: 14
+passed, 0 failed in 1,269 s.
 
 What failed or was not checked
 ------------------------------

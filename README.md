@@ -67,7 +67,7 @@ netlist in 128 s, and the fallback's release run was not repeated. The commits f
 84c2468 add the hold-path target and its script, fix the antenna deck's paths in `make
 drc-extra`, renew `runs/signoff.csv` from this run and list the check's fault in `tb/pending`; none
 changes a layout or a sign-off configuration. CI (`.ci/run` with an empty HOME, clean clone of
-a7d9899): 14 passed, 0 failed in 1,160 s.
+84c2468): 14 passed, 0 failed in 1,269 s (and at a7d9899 in 1,160 s).
 
 ## Release 1.4
 
