@@ -1,15 +1,15 @@
 diff -ruN a/rtl/capture_ctrl.sv b/rtl/capture_ctrl.sv
 --- a/rtl/capture_ctrl.sv
 +++ b/rtl/capture_ctrl.sv
-@@ -23,6 +23,7 @@
-   input  logic        fire,
+@@ -24,6 +24,7 @@
    input  logic        fire_sample,
    input  logic        block_open,
+   input  logic        block_close,
 +  input  logic        block_keep,
    input  logic        trigger_current,
    input  logic [11:0] block_pairs,
    input  logic        ring_room,
-@@ -42,7 +43,6 @@
+@@ -43,7 +44,6 @@
  
    localparam logic [2:0] END_STOP    = 3'd1;
    localparam logic [2:0] END_LENGTH  = 3'd2;
@@ -17,33 +17,33 @@ diff -ruN a/rtl/capture_ctrl.sv b/rtl/capture_ctrl.sv
    localparam logic [2:0] END_RESET   = 3'd4;
  
    logic [1:0] state;
-@@ -98,6 +98,7 @@
-   // A stop that meets the trigger in one cycle is kept and acted on in the
-   // next cycle, after the capture has become RUNNING. The samples of the
-   // last block are counted in the cycle after a stop, once no pair enters.
+@@ -103,6 +103,7 @@
+   // trigger pair itself can be when it closes the trigger block.
+   // A final record that the link side has not acknowledged is lost by a
+   // link reset, so the reset turns it into a RESET record sent again.
 +  // A block that opens without room is dropped and the capture goes on.
    logic arm_now;
    logic stop_pending;
    logic fire_now;
-@@ -105,6 +106,7 @@
-   logic length_blocking;
+@@ -110,6 +111,7 @@
+   logic trigger_closed;
    logic length_end;
    logic room_end;
 +  logic drop_now;
    logic end_now;
    logic finish_now;
    logic abort_now;
-@@ -117,7 +119,8 @@
-   assign length_blocking = length_done | (length_final & trigger_current);
-   assign length_end      = block_open & length_blocking & ((state == RUNNING) | fire_now);
-   assign room_end        = block_open & ~ring_room & (state == RUNNING);
--  assign end_now         = stop_now | length_end | room_end;
-+  assign drop_now        = room_end & ~length_done;
-+  assign end_now         = stop_now | length_end;
-   assign finish_now      = (state == ENDING) & ~stop_pad & (~triggered | ring_settled);
-   assign abort_now       = pipe_reset_seen & (state != IDLE);
+@@ -125,7 +127,8 @@
+   assign length_end     = (block_close & length_done & (state == RUNNING))
+                         | (length_final & (block_close | trigger_closed));
+   assign room_end       = block_open & ~ring_room & (state == RUNNING);
+-  assign end_now        = stop_now | length_end | room_end;
++  assign drop_now       = room_end & ~length_done;
++  assign end_now        = stop_now | length_end;
+   assign finish_now     = (state == ENDING) & ~stop_pad & (~triggered | ring_settled);
+   assign abort_now      = pipe_reset_seen & ((state != IDLE) | (final_open & ~reset_held));
  
-@@ -165,10 +168,13 @@
+@@ -189,10 +192,13 @@
        capture_start <= arm_now;
        force_trigger <= force_request & (state == ARMED) & ~fire_now;
        stop_pad      <= 1'b0;
@@ -58,7 +58,7 @@ diff -ruN a/rtl/capture_ctrl.sv b/rtl/capture_ctrl.sv
        if (fire_now) begin
          triggered           <= 1'b1;
          trigger_word_sample <= fire_sample;
-@@ -198,19 +204,15 @@
+@@ -222,19 +228,15 @@
          if (stop_now) begin
            end_reason <= END_STOP;
            stop_pad   <= (state == RUNNING);
@@ -84,15 +84,15 @@ diff -ruN a/rtl/capture_ctrl.sv b/rtl/capture_ctrl.sv
 diff -ruN a/rtl/packer.sv b/rtl/packer.sv
 --- a/rtl/packer.sv
 +++ b/rtl/packer.sv
-@@ -17,6 +17,7 @@
-   input  logic [7:0]  header_spare,
+@@ -18,6 +18,7 @@
    output logic        block_open,
+   output logic        block_close,
    output logic        block_keep_now,
 +  output logic        block_keep,
    output logic        trigger_current,
    output logic [11:0] block_pairs,
    output logic        frame_valid,
-@@ -37,7 +38,6 @@
+@@ -38,7 +39,6 @@
    // SELECT STAGE STATE
    logic [11:0] pair_index;  // pairs already in the open block
    logic [2:0]  open_slot;
@@ -100,7 +100,7 @@ diff -ruN a/rtl/packer.sv b/rtl/packer.sv
    logic        flushing;
  
    // SELECT REGISTER
-@@ -141,8 +141,10 @@
+@@ -143,8 +143,10 @@
        if (enter) begin
          pair_index <= ends_block ? 12'd0 : pair_index + 12'd1;
        end
@@ -172,15 +172,15 @@ diff -ruN a/rtl/ring_write.sv b/rtl/ring_write.sv
 diff -ruN a/rtl/titlis_lac.sv b/rtl/titlis_lac.sv
 --- a/rtl/titlis_lac.sv
 +++ b/rtl/titlis_lac.sv
-@@ -98,6 +98,7 @@
-   logic [47:0] pair_time;
+@@ -99,6 +99,7 @@
    logic        block_open;
+   logic        block_close;
    logic        block_keep_now;
 +  logic        block_keep;
    logic        trigger_current;
    logic [11:0] block_pairs;
    logic        frame_valid;
-@@ -170,7 +171,8 @@
+@@ -171,7 +172,8 @@
      .trig_out        (trig_out)
    );
  
@@ -190,18 +190,18 @@ diff -ruN a/rtl/titlis_lac.sv b/rtl/titlis_lac.sv
    packer u_packer (
      .clk                (sample_clk),
      .rst_n              (sample_reset_n),
-@@ -189,6 +191,7 @@
-     .header_spare       (8'h00),
+@@ -191,6 +193,7 @@
      .block_open         (block_open),
+     .block_close        (block_close),
      .block_keep_now     (block_keep_now),
 +    .block_keep         (block_keep),
      .trigger_current    (trigger_current),
      .block_pairs        (block_pairs),
      .frame_valid        (frame_valid),
-@@ -230,6 +233,7 @@
-     .fire            (fire),
+@@ -233,6 +236,7 @@
      .fire_sample     (fire_sample),
      .block_open      (block_open),
+     .block_close     (block_close),
 +    .block_keep      (block_keep),
      .trigger_current (trigger_current),
      .block_pairs     (block_pairs),

@@ -23,6 +23,7 @@ module capture_ctrl (
   input  logic        fire,
   input  logic        fire_sample,
   input  logic        block_open,
+  input  logic        block_close,
   input  logic        trigger_current,
   input  logic [11:0] block_pairs,
   input  logic        ring_room,
@@ -98,28 +99,51 @@ module capture_ctrl (
   // A stop that meets the trigger in one cycle is kept and acted on in the
   // next cycle, after the capture has become RUNNING. The samples of the
   // last block are counted in the cycle after a stop, once no pair enters.
+  // A LENGTH capture ends with the last pair of its last block, which the
+  // trigger pair itself can be when it closes the trigger block.
+  // A final record that the link side has not acknowledged is lost by a
+  // link reset, so the reset turns it into a RESET record sent again.
   logic arm_now;
   logic stop_pending;
   logic fire_now;
   logic stop_now;
-  logic length_blocking;
+  logic trigger_closed;
   logic length_end;
   logic room_end;
   logic end_now;
   logic finish_now;
   logic abort_now;
   logic triggered;
+  logic final_open;
+  logic reset_held;
 
-  assign arm_now         = arm_request & (state == IDLE) & all_acked & status_idle & ~pipe_reset_seen;
-  assign fire_now        = fire & (state == ARMED);
-  assign stop_now        = (stop_request | stop_pending) & ~fire_now & ((state == ARMED) | (state == RUNNING));
-  assign length_final    = fire_now & length_one;
-  assign length_blocking = length_done | (length_final & trigger_current);
-  assign length_end      = block_open & length_blocking & ((state == RUNNING) | fire_now);
-  assign room_end        = block_open & ~ring_room & (state == RUNNING);
-  assign end_now         = stop_now | length_end | room_end;
-  assign finish_now      = (state == ENDING) & ~stop_pad & (~triggered | ring_settled);
-  assign abort_now       = pipe_reset_seen & (state != IDLE);
+  assign arm_now        = arm_request & (state == IDLE) & all_acked & status_idle & ~pipe_reset_seen;
+  assign fire_now       = fire & (state == ARMED);
+  assign stop_now       = (stop_request | stop_pending) & ~fire_now & ((state == ARMED) | (state == RUNNING));
+  assign length_final   = fire_now & length_one;
+  assign trigger_closed = trigger_current & (block_pairs == 12'd0);
+  assign length_end     = (block_close & length_done & (state == RUNNING))
+                        | (length_final & (block_close | trigger_closed));
+  assign room_end       = block_open & ~ring_room & (state == RUNNING);
+  assign end_now        = stop_now | length_end | room_end;
+  assign finish_now     = (state == ENDING) & ~stop_pad & (~triggered | ring_settled);
+  assign abort_now      = pipe_reset_seen & ((state != IDLE) | (final_open & ~reset_held));
+
+  // FINAL RECORD
+  // The record is rewritten once in each link reset, so that it is sent once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_open <= 1'b0;
+      reset_held <= 1'b0;
+    end else begin
+      reset_held <= pipe_reset_seen;
+      if (finish_now || abort_now) begin
+        final_open <= 1'b1;
+      end else if (status_idle && !pipe_reset_seen) begin
+        final_open <= 1'b0;
+      end
+    end
+  end
 
   // FULL BLOCK
   logic [11:0] full_pairs;

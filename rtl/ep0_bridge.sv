@@ -39,6 +39,7 @@ module ep0_bridge (
 );
 
   localparam int IN_WORDS = 16;
+  localparam logic [4:0] WORD_COUNT_OVER = 5'(IN_WORDS + 1);  // stops past the empty word of a full frame
 
   // HEADER DECODE
 
@@ -537,7 +538,7 @@ module ep0_bridge (
   // A packet goes to the host only if the frame carries exactly the bytes its
   // descriptor gives. A whole-word length may also end with an empty word.
   assign last_match  = command_keep == in_last_keep && write_index == in_last_index;
-  assign empty_match = command_keep == 4'h0 && in_length_whole && write_index == in_count && !write_index[4];
+  assign empty_match = command_keep == 4'h0 && in_length_whole && write_index == in_count;
   assign in_loaded   = frame_end && in_length_valid && (last_match || empty_match);
   assign in_release     = in_ack_event && in_full && in_sent && tp_seq == in_seq + 5'd1;
 
@@ -605,7 +606,7 @@ module ep0_bridge (
             end
           end
           default: begin
-            if (!write_index[4]) begin
+            if (write_index != WORD_COUNT_OVER) begin
               write_index <= write_index + 5'd1;
             end
             if (command_last) begin
@@ -751,14 +752,12 @@ module ep0_bridge (
         erdy_out_due <= 1'b0;
       end
 
-      if (setup_good) begin
+      if (setup_good || in_loaded) begin
         erdy_in_owed <= 1'b0;
       end else if (in_nrdy) begin
         erdy_in_owed <= 1'b1;
-      end else if (in_loaded) begin
-        erdy_in_owed <= 1'b0;
       end
-      if (in_loaded && erdy_in_owed) begin
+      if (in_loaded && (erdy_in_owed || in_nrdy)) begin
         erdy_in_due <= 1'b1;
       end else if (erdy_in_taken) begin
         erdy_in_due <= 1'b0;

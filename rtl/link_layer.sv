@@ -73,7 +73,6 @@ module link_layer (
   logic        advert_wait;
   logic        advertised;
   logic [2:0]  credit;
-  logic [2:0]  credits_out;
   logic [1:0]  lcrd_expect;
   logic [8:0]  pending_timer;
   logic [19:0] credit_timer;
@@ -198,7 +197,7 @@ module link_layer (
   // resend can queue behind a full packet in each direction.
   assign ack_progress    = ack_ok || (is_lgood && advert_wait) || is_lbad || resend_taken;
   assign pending_expired = waiting_ack && !ack_progress && pending_timer == PENDING_HP_LAST;
-  assign credit_missing  = 4'(credit) + 4'(credits_out) != 4'd4;
+  assign credit_missing  = credit != 3'd4;
   assign credit_expired  = credit_missing && !lcrd_accept && credit_timer == CREDIT_HP_LAST;
 
   // The timers rest at zero while nothing is awaited, and recover otherwise
@@ -358,7 +357,6 @@ module link_layer (
       advert_wait  <= 1'b1;
       advertised   <= 1'b0;
       credit       <= 3'd0;
-      credits_out  <= 3'd0;
       lcrd_expect  <= 2'd0;
       link_active  <= 1'b0;
     end else begin
@@ -370,7 +368,6 @@ module link_layer (
         advert_wait  <= 1'b1;
         advertised   <= 1'b0;
         credit       <= 3'd0;
-        credits_out  <= 3'd0;
         lcrd_expect  <= 2'd0;
         credit_ptr   <= ack_seq;
       end else begin
@@ -417,7 +414,6 @@ module link_layer (
         end
 
         credit      <= (credit_sum > 3'd4) ? 3'd4 : credit_sum;
-        credits_out <= credits_out + 3'(credit_used) - 3'(lcrd_accept && credits_out != 3'd0);
         if (lcrd_accept) begin
           lcrd_expect <= lcrd_expect + 2'd1;
         end

@@ -16,6 +16,7 @@ module packer (
   input  logic        length_final,
   input  logic [7:0]  header_spare,
   output logic        block_open,
+  output logic        block_close,
   output logic        block_keep_now,
   output logic        trigger_current,
   output logic [11:0] block_pairs,
@@ -118,6 +119,7 @@ module packer (
   assign enter           = accept | inject;
   assign ends_block      = (pair_index == last_pair);
   assign block_open      = accept & (pair_index == 12'd0);
+  assign block_close     = accept & ends_block;
   assign block_keep_now  = ring_room & ~length_done & ~(length_final & sel_valid);
   assign trigger_current = sel_valid | (pair_index != 12'd0);
   assign block_pairs     = pair_index;

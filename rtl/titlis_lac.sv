@@ -97,6 +97,7 @@ module titlis_lac #(
   logic [31:0] pair_data;
   logic [47:0] pair_time;
   logic        block_open;
+  logic        block_close;
   logic        block_keep_now;
   logic        trigger_current;
   logic [11:0] block_pairs;
@@ -188,6 +189,7 @@ module titlis_lac #(
     .length_final       (length_final),
     .header_spare       (8'h00),
     .block_open         (block_open),
+    .block_close        (block_close),
     .block_keep_now     (block_keep_now),
     .trigger_current    (trigger_current),
     .block_pairs        (block_pairs),
@@ -230,6 +232,7 @@ module titlis_lac #(
     .fire            (fire),
     .fire_sample     (fire_sample),
     .block_open      (block_open),
+    .block_close     (block_close),
     .trigger_current (trigger_current),
     .block_pairs     (block_pairs),
     .ring_room       (ring_room),

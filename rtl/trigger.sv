@@ -424,7 +424,7 @@ module trigger #(
     if (!rst_n) begin
       trig_out <= 1'b0;
     end else begin
-      trig_out <= fire | (trig_out & capture_running);
+      trig_out <= (fire & trigger_armed) | (trig_out & capture_running);
     end
   end
 
