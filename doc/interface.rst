@@ -61,7 +61,7 @@ from a register.
      - 1
      - sample
      - out 3.6 ns
-     - Trigger has fired, high until the capture ends
+     - Trigger has fired, high until the capture returns to IDLE
    * - ``pipe_clk``
      - in
      - 1
@@ -217,7 +217,9 @@ Resets
 ======
 
 A reset holds every port of its domain idle, including the two release
-cycles of its synchronizer. No transfer is accepted in that time.
+cycles of its synchronizer, which end at the first and second clock edges
+after the pin rises. No transfer is accepted in that time. The first cycle
+after the reset is released ends at the third edge.
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +400,10 @@ been acknowledged, so it is always the last Bulk-IN packet of a capture.
      - Bits 7:0 0x53 (status marker). Bits 11:8 end reason: 1 STOP, 2
        LENGTH, 3 OVERRUN (base revision only), 4 RESET. Bit 12 OVERRUN
        (sticky). Bit 13 TRIGGERED. Bit 14 ARM_REFUSED, an ARM was refused
-       since the last status packet. Bit 15 CONFIG_REJECTED, a configuration packet was
-       discarded since the last status packet. Bit 16 trigger sample (0 or
-       1 within its word). Bits 31:17 zero.
+       after the previous capture ended. A refused ARM is reported in the
+       status packet of the next capture. Bit 15 CONFIG_REJECTED, a
+       configuration packet was discarded since the last status packet.
+       Bit 16 trigger sample (0 or 1 within its word). Bits 31:17 zero.
    * - 1
      - Number of blocks sent in this capture, dropped blocks not counted
    * - 2
@@ -553,7 +556,8 @@ flops, which sets the timing below.
    * - The last word of a frame transferred in cycle ``c``
      - ``ctrl_tx_ready`` stays high in cycle ``c + 1`` and is low in cycle
        ``c + 2``
-   * - A word transferred in cycle ``c + 1`` after a last word
+   * - A word transferred in cycle ``c + 1`` after a last word, also when
+       it is a last word itself
      - Held in the port register, with ``ctrl_tx_ready`` low, until the
        bridge can take it
 
@@ -571,7 +575,8 @@ To the controller
    * - 15:4
      - Reserved, 0
    * - 31:16
-     - Payload length in bytes, the data length of the DPH
+     - Payload length in bytes, the data length of the DPH, or 8 for a
+       SETUP
 
 The payload words follow the descriptor. ``keep`` of the last word gives
 the bytes received in it (4'h1, 4'h3, 4'h7 or 4'hF), and the bytes above
@@ -596,7 +601,8 @@ the controller must then discard the frame. A frame without payload has
   When the port is busy or not ready it answers NRDY and later ERDY
   (endpoint 0, OUT), once it sees ``ctrl_rx_ready`` high with the port
   idle. A packet with an unexpected sequence number is dropped and
-  answered ACK with RTY and the expected number.
+  answered ACK with RTY and the expected number. A packet with a bad
+  CRC-32 gets the same answer.
 - PIPE receive cannot be held. Once an OUT packet is accepted, the bridge
   must see ``ctrl_rx_ready`` high in every cycle up to the one in which
   the DPP ends, which is the cycle before the frame's last word appears
@@ -783,13 +789,16 @@ Scrambling
   idle are all scrambled.
 - The LFSR advances on every symbol except SKP.
 - Both LFSRs are held at the seed while ``pipe_link_up`` is low. Let edge
-  N be the first ``pipe_clk`` edge that samples ``pipe_link_up`` high. The
-  block's first U0 word appears on ``pipe_tx_data`` after edge N + 1 and
-  is scrambled from the seed. On receive, the first word with
-  ``pipe_rx_valid`` high that is sampled at edge N or later is descrambled
-  from the seed. A host model must start its own stream from the seed
-  with the first valid word it drives after raising ``pipe_link_up``, and
-  must ignore the block's words before edge N + 1.
+  N be the first ``pipe_clk`` edge that samples ``pipe_link_up`` high.
+  Edge N never ends a release cycle of a link reset, so with
+  ``pipe_link_up`` high through the reset it is the third ``pipe_clk``
+  edge after ``pipe_rst_n`` rises. The block's first U0 word appears on
+  ``pipe_tx_data`` after edge N + 1 and is scrambled from the seed. On
+  receive, the first word with ``pipe_rx_valid`` high that is sampled at
+  edge N or later is descrambled from the seed. A host model must start
+  its own stream from the seed with the first valid word it drives after
+  raising ``pipe_link_up``, and must ignore the block's words before edge
+  N + 1.
 
 CRCs
 ----
@@ -911,28 +920,32 @@ Timers and Recovery
        a header, by LBAD and by each resent header.
    * - CREDIT_HP_TIMER
      - 5 ms (625,000 link cycles)
-     - While fewer than four credits are held or outstanding, restarted by
-       each LCRD accepted
+     - While the block holds fewer than four credits, restarted by each
+       LCRD accepted
    * - DPP wait
      - 4 us (500 link cycles)
      - In ``bulk_out`` and ``ep0_bridge``, from the delivery of an OUT DPH
        of their endpoint until its DPP starts. When it runs out the DPP
        counts as missing.
 
-The two link timers run from link up as well, so a lost advertisement LGOOD
-or LCRD also ends in Recovery. A timer running out, a header packet
-received out of sequence, or an LCRD out of order raises
-``pipe_link_recover``. It is a registered output and stays high until
-``pipe_link_up`` falls. Until then the block keeps running, apart from the
-header drop after a sequence error. Link down also clears a pending LBAD or
-LRTY and the wait for LRTY, because the resend after link up replaces them.
+A timer running out, a header packet received out of sequence, or an LCRD
+out of order raises ``pipe_link_recover``, so a lost advertisement LGOOD
+or LCRD also ends in Recovery. It is a registered output and stays high
+until ``pipe_link_up`` falls. Until then the block keeps running, apart
+from the header drop after a sequence error. Link down also clears a
+pending LBAD or LRTY and the wait for LRTY, because the resend after link
+up replaces them.
 
 While ``pipe_link_up`` is low, ``pipe_tx_data`` and ``pipe_tx_datak`` are
 0 and everything received is dropped. A DPP being received is aborted. A
 DPP being sent when the link falls is not finished. Its DPH stays in the
 retry buffer and is resent without the DPP after link up, so the host asks
 for the data again. When ``pipe_link_up`` rises, at the end of training or
-of Recovery, the block:
+of Recovery, the block first sends logical idle until the time at which a
+packet cut by the drop would have ended, at most 264 link cycles after the
+first edge that samples ``pipe_link_up`` low (the packet can have begun
+in the cycle of the drop, with no word shown). The SKP words owed by then
+go out next. The block then:
 
 1. sends LGOOD_n with ``n`` one less than its next expected receive
    sequence number, modulo 8 (LGOOD_7 after a reset),
@@ -967,8 +980,7 @@ register, buffer or packet.
        status packet of the previous capture, while the link side still
        has a capture open, while the link side still sees a sample reset,
        or while the link domain is in reset
-     - Dropped. ARM_REFUSED is set in the status packet of the next
-       capture.
+     - Dropped, and reported with ARM_REFUSED.
    * - A write to any register but CONTROL during a capture (armed,
        running or ending)
      - Dropped. The capture keeps its settings.
@@ -985,10 +997,11 @@ register, buffer or packet.
      - The capture ends without a trigger. No block is sent, and the
        status packet reports STOP with TRIGGERED clear and a block count
        of 0.
-   * - STOP and the trigger in the same cycle
+   * - STOP in the cycle in which the trigger's fire flag reaches the
+       capture state
      - The trigger is taken first. The STOP is held for one cycle and then
-       ends the capture like any STOP while running, so the kept blocks
-       and the trigger block are sent.
+       ends the capture like any STOP while running. A STOP one cycle
+       earlier is a STOP while ARMED, and ``trig_out`` stays low.
    * - FORCE and a stage match in the same sequencer cycle
      - FORCE wins. The trigger sample is sample 0 of that word.
    * - FORCE in the cycle in which the trigger's fire flag reaches the
@@ -996,14 +1009,15 @@ register, buffer or packet.
      - FORCE is dropped and the stage match is the trigger.
    * - FORCE in IDLE or while running
      - Ignored.
-   * - STOP in the cycle in which the LENGTH's last block completes
+   * - STOP in the cycle in which the LENGTH's last block takes its last
+       pair
      - The capture ends at that boundary with end reason STOP and a full
        block's count in status word 6.
    * - The trigger on the last kept sample of a block
      - That block is the trigger block, and the capture sends exactly
-       LENGTH blocks counted from it. With LENGTH 1 the capture ends when
-       the trigger block completes, and the block that opens in the same
-       cycle is not kept.
+       LENGTH blocks counted from it. With LENGTH 1 the capture ends at
+       the trigger, and the block that opens in the same cycle is not
+       kept.
    * - A host ACK that acknowledges a block while that block is being
        read for a resend
      - The release waits until the read has finished. The packet goes out
@@ -1018,11 +1032,12 @@ register, buffer or packet.
    * - ``sample_rst_n`` while ARMED
      - The capture ends. The status packet reports RESET with TRIGGERED
        clear and a block count of 0.
-   * - ``pipe_rst_n`` in mid-burst
-     - The packet is cut and the link goes down. The capture ends with
-       end reason RESET, the ring starts empty, and the status packet,
-       with a block count of 0, is sent once the link is up and the host
-       asks for it.
+   * - ``pipe_rst_n`` in mid-burst, or before the host has acknowledged
+       the status packet
+     - A packet being sent is cut and the link goes down, and the ring
+       starts empty. The status packet reports end reason RESET and a
+       block count of 0, also for a capture that the sample side has
+       ended, and is sent once the link is up and the host asks for it.
    * - ECO revision: ``ring_room`` rises while a dropped block is open
      - The block stays dropped to its end. The next block that opens is
        written, with the count of the gap in its spare byte.
@@ -1042,10 +1057,10 @@ register, buffer or packet.
        the capture's last. Its spare byte holds the count of the gap, and
        word 6 counts its samples.
    * - ECO revision: the LENGTH's last blocks dropped
-     - The capture ends at the opening of the first block past LENGTH, as
-       without drops. The status packet reports LENGTH with OVERRUN set and
-       a full block's count in word 6. The blocks dropped after the last
-       written block are reported in no header.
+     - The capture ends when the LENGTH's last block, though dropped, has
+       taken its last pair. The status packet reports LENGTH with OVERRUN
+       set and a full block's count in word 6. The blocks dropped after the
+       last written block are reported in no header.
    * - ECO revision: ``sample_rst_n`` while blocks are being dropped
      - As in mid-burst. Every written block whose pointer step crossed
        before the freeze is sent, then the status packet with end reason
@@ -1077,6 +1092,12 @@ register, buffer or packet.
        crossing takes no write while the sample domain is in reset, so the
        packet's remaining writes wait, are applied after the reset ends,
        and the ACK follows them.
+   * - ``pipe_rst_n`` while a configuration packet's writes cross to the
+       sample domain
+     - The sample domain applies the writes that reached it before it saw
+       the reset. The write then in the crossing may act or not, and the
+       rest are lost. Unless the packet's ACK went out before the reset, no
+       ACK comes, so the host sends the packet again once the link is up.
    * - A sample word in the first cycle after ``sample_rst_n`` is
        released
      - Ignored, because the block is IDLE.
@@ -1085,19 +1106,23 @@ register, buffer or packet.
        few link cycles later, and applied normally.
    * - A controller-port word in the first cycle after ``pipe_rst_n`` is
        released
-     - ``ctrl_tx_ready`` is still low in the release cycles and rises in
-       the cycle after them. The first word taken is a descriptor and is
-       accepted normally.
+     - ``ctrl_tx_ready`` is still low in that cycle and rises at its end,
+       the third ``pipe_clk`` edge after the pin rises, so the word is
+       taken in the next cycle at the earliest. The first word taken is a
+       descriptor and is accepted normally.
    * - PIPE words in the first cycle after ``pipe_rst_n`` is released
-     - Dropped while ``pipe_link_up`` is low. If it is already high the
-       link starts its advertisement at once.
+     - Dropped while ``pipe_link_up`` is low. If it is already high, the
+       edge that ends the cycle is edge N (Scrambling) and the link starts
+       its advertisement at once.
    * - A new SETUP while an earlier SETUP is still unsent to the
        controller
      - The new SETUP replaces the old one, which is never passed on.
    * - A new SETUP while an earlier SETUP is being passed to the
        controller
      - The frame in progress is closed with the error word, and the new
-       SETUP follows in a frame of its own.
+       SETUP follows in a frame of its own. A SETUP is being passed once
+       its descriptor is on the port with ``ctrl_rx_valid`` high, taken or
+       not.
    * - ``ctrl_rx_ready`` low in a cycle from an accepted OUT DPH to two
        cycles before the frame's last word appears
      - The rest is dropped, the frame is closed with the error word, and
