@@ -309,8 +309,8 @@ indication two link cycles later and then:
 
 As after any capture, an ARM is refused until every block sent and the
 status packet have been acknowledged. The refused write is dropped and
-ARM_REFUSED is set in the next status packet. The configuration registers
-return to their reset values because they are in the sample domain.
+reported with ARM_REFUSED. The configuration registers return to their
+reset values because they are in the sample domain.
 
 The status record of such a capture is completed on the link side,
 because the sample side has lost it. The link side takes the last record
@@ -328,12 +328,14 @@ Reset of the link domain alone
 A reset of the link domain also ends the capture. The sample side stops
 writing, records end reason RESET and returns to IDLE. Its status record
 waits and is sent as the status packet once the link is up again, with a
-block count of 0 because the link side's count was reset. The link
-side starts from an empty ring, with its sequence numbers, credits and
-device address at their reset values, and the PHY wrapper retrains the
-link. The
-sample-domain configuration registers keep their values. When both resets
-are asserted together the block returns to its power-on state.
+block count of 0 because the link side's count was reset. A capture that
+the sample side has ended, and whose status packet the host has not
+acknowledged, is reported after the link reset with end reason RESET and a
+block count of 0, and no ARM is taken before the host acknowledges it. The
+link side starts from an empty ring, with its sequence numbers, credits
+and device address at their reset values, and the PHY wrapper retrains the
+link. The sample-domain configuration registers keep their values. When
+both resets are asserted together the block returns to its power-on state.
 
 No port accepts a transfer while the logic behind it is in reset, the two
 release cycles of the synchronizer included. The values driven during that
@@ -554,7 +556,8 @@ side ignores the write pointer while no capture is open. The link side reads the
 slot on, one SRAM after the other, modulo 8. Before the trigger the write
 side reuses the ring on its own and the pointers do not move. The trigger
 block is the block being filled when the trigger sample arrives, whether
-or not that sample is kept.
+or not that sample is kept. It is the block that holds the first kept
+sample at or after sample 0 of the trigger word.
 
 At the trigger the write side keeps the last ``min(W, n)`` completed blocks
 before the trigger block, where ``n`` is the number of blocks that this
@@ -566,10 +569,11 @@ record, so the link side never sees a pointer jump.
 Length and STOP
 ---------------
 
-With LENGTH ``L`` above zero the capture ends after ``L`` blocks counted
-from the trigger block, which is block 1. With ``L`` at zero it runs until
-STOP. The last block of a capture that ends by LENGTH is full, and the
-status packet gives a full block's count of samples for it.
+With LENGTH ``L`` above zero the capture ends when block ``L``, counted
+from the trigger block as block 1, has taken its last pair. With ``L`` at
+zero it runs until STOP. The last block of a capture that ends by LENGTH
+is full, and the status packet gives a full block's count of samples for
+it.
 
 The trigger sample can be the last kept sample of its block, so that the
 next block opens in the cycle in which the trigger fires. The packer
@@ -587,6 +591,8 @@ the number of valid samples in the last block. Kept samples enter blocks
 in pairs, so the number is even. If the current block holds no sample at
 the STOP, the previous block is the last one and the number is that of a
 full block, 8,064 divided by the channel count. A STOP before the trigger
+block holds a pair sends the kept blocks alone, and status word 6 gives a
+full block's count even when no block is sent. A STOP before the trigger
 ends the capture with no block sent.
 
 Overrun
@@ -603,7 +609,7 @@ block while ``ring_room`` is low.
 
 Until the trigger marker reaches ``ring_write`` the ring is reused locally
 and ``ring_room`` is held high. No block can overrun before the trigger,
-and the kept blocks and the trigger block are always written.
+and the kept blocks and the trigger block are never dropped.
 
 In the base revision an overrun ends the capture. Every completed block is
 still sent, the samples of the block that found no free SRAM are
@@ -648,16 +654,17 @@ In the ECO revision an overrun drops the block and the capture goes on.
   of 255 means 255 or more, and the host then takes the exact count from
   the time stamps.
 - LENGTH counts block openings, kept or dropped, so LENGTH is sample time
-  in both revisions and the capture ends at the opening of the first block
-  past LENGTH. From the trigger block on, the host receives LENGTH blocks
-  less the dropped ones. A dropped block that is followed by a written
-  block is reported in that block's spare byte. With ``K`` blocks sent
-  ahead of the trigger block (``min(W, n)`` under Pre-trigger window), the
-  number of blocks dropped after the last written block is LENGTH + ``K``
-  less status word 1, less the sum of the spare bytes. It is exact while
-  no spare byte has saturated. The status packet does not carry ``K``, so
-  a host that cannot rule out a trigger within the capture's first ``W``
-  blocks finds the trigger block from the time stamps.
+  in both revisions. A dropped block ``L`` ends the capture when it has
+  taken its last pair, as a kept one does. From the trigger block on, the
+  host receives LENGTH blocks less the dropped ones. A dropped block that
+  is followed by a written block is reported in that block's spare byte.
+  With ``K`` blocks sent ahead of the trigger block (``min(W, n)`` under
+  Pre-trigger window), the number of blocks dropped after the last written
+  block is LENGTH + ``K`` less status word 1, less the sum of the spare
+  bytes. It is exact while no spare byte has saturated. The status packet
+  does not carry ``K``, so a host that cannot rule out a trigger within
+  the capture's first ``W`` blocks finds the trigger block from the time
+  stamps.
 - A capture ends only by STOP, by LENGTH or by a reset. The sticky OVERRUN
   flag is set at the first dropped block, and the sample side sends a
   status record update at that block, so the flag reaches the link side
