@@ -160,6 +160,12 @@ def inputs_of(cell):
     return [pin for pin, description in cell["pins"].items() if description["direction"] == "input"]
 
 
+def is_buffer(cell):
+    inputs, outputs = inputs_of(cell), outputs_of(cell)
+    return (not cell["sequential"] and len(inputs) == 1 and len(outputs) == 1
+            and cell["pins"][outputs[0]]["function"] == ("var", inputs[0]))
+
+
 # EDIT FILES
 BARE_WORD = re.compile(r"^[^\s{}\[\]$\"\\;]+$")
 LIST_WORD = re.compile(r"^[^\s{}\"\\]+$")
@@ -613,6 +619,23 @@ def remap(netlist, cone_ports, ports_by_name, allowed, library, first_cell, firs
     problems = []
     parent = {}
 
+    # The pool's logic types hold no buffer, and the timed mapping can still put one in to
+    # isolate a late reader. Such a buffer is taken as a wire: the timing ECO on the layout
+    # buffers that net again with a spare buffer if it needs one.
+    assigns = list(assigns)
+    kept_instances = []
+    wires = 0
+    for master, name, pins in instances:
+        view = library.get(master)
+        if view is not None and is_buffer(view) and master not in allowed:
+            (source,), (sink,) = inputs_of(view), outputs_of(view)
+            if pins.get(source) and pins.get(sink):
+                assigns.append((pins[sink], pins[source]))
+                wires += 1
+                continue
+        kept_instances.append((master, name, pins))
+    instances = kept_instances
+
     def find(net):
         while parent.get(net, net) != net:
             net = parent[net]
@@ -704,7 +727,7 @@ def remap(netlist, cone_ports, ports_by_name, allowed, library, first_cell, firs
         number += 1
     if problems:
         raise Failure("\n".join(problems))
-    return cells, dict(aliases)
+    return cells, dict(aliases), wires
 
 
 # MAIN
@@ -832,12 +855,12 @@ def synthesize(before, before_edits, library, allowed, args):
 
     # BACK INTO EDITS
     names = before_edits.names()
-    mapped, aliases = remap(read_netlist(netlist_path), cone_ports, ports_by_name, set(allowed), library,
-                            highest(names, "eco_cell") + 1, highest(names, "eco_net") + 1)
+    mapped, aliases, wires = remap(read_netlist(netlist_path), cone_ports, ports_by_name, set(allowed), library,
+                                   highest(names, "eco_cell") + 1, highest(names, "eco_net") + 1)
     for name in mapped:
         if name in names:
             raise Failure(f"new cell name {name} is already used in {args.edits}")
-    return mapped, aliases, inputs, outputs, cone_nets, synthesis_time
+    return mapped, aliases, inputs, outputs, cone_nets, synthesis_time, wires
 
 
 def run(args, started):
@@ -857,10 +880,10 @@ def run(args, started):
     before = Patch(before_edits, library)
     os.makedirs(args.work, exist_ok=True)
     if before.driver:
-        mapped, aliases, inputs, outputs, cone_nets, synthesis_time = synthesize(before, before_edits, library,
-                                                                                 allowed, args)
+        mapped, aliases, inputs, outputs, cone_nets, synthesis_time, wires = synthesize(
+            before, before_edits, library, allowed, args)
     else:
-        mapped, aliases, inputs, outputs, cone_nets, synthesis_time = {}, {}, [], [], [], 0.0
+        mapped, aliases, inputs, outputs, cone_nets, synthesis_time, wires = {}, {}, [], [], [], 0.0, 0
 
     # NEW EDITS
     def moved(reference):
@@ -919,6 +942,8 @@ def run(args, started):
     if dropped:
         report.append(f"logic cells that no output reads, left out: {dropped}")
     report.append(f"registers kept as they were: {registers}")
+    if wires:
+        report.append(f"buffers of the mapping taken as wires: {wires}")
     for net, reference in sorted(aliases.items()):
         report.append(f"the readers of {net} take {reference_text(reference)[:100]}, which carries the same function")
     report.append("")
