@@ -5,6 +5,12 @@ include = ["signoff/titlis_lac_compact.limits.toml", "signoff/titlis_lac_compact
 name = "titlis_lac_compact_eco"
 design = "compact/eco_design.json"
 
+# PATIENCE
+# The check against the RTL runs beside the other checks of a whole run and ran out of its
+# time (a second read of the RTL, its proof cut to a conflict limit of 100) after about 99
+# minutes under the load of a release run, where it needs about 130 s alone.
+patience = 4
+
 # FILES
 [files]
 synth = "build/compact/eco/synth/titlis_lac.v"
