@@ -103,7 +103,25 @@ dict for {band span} $bands {
         [expr {double([lindex $span 1]) / $units}]]
 }
 
+# Where the SRAMs end 100 um or more short of the core's east edge, the core east of them is
+# open at every height, so a cell there reaches every band without going round a row.
+set sram_right [$core xMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set sram_right [expr {max($sram_right, [[$inst getBBox] xMax])}] }
+}
+set east_left [expr {$sram_right + $halo}]
+if {[$core xMax] - $east_left < 100 * $units} {
+    set east_left [expr {[$core xMax] + 1}]
+} else {
+    puts [format "ECO: east band from x %.2f um" [expr {double($east_left) / $units}]]
+}
+
+proc bands_meet {first second} {
+    expr {$first eq $second || $first eq "east" || $second eq "east"}
+}
+
 proc band_of {point} {
+    if {[lindex $point 0] >= $::east_left} { return east }
     set y [lindex $point 1]
     set best ""
     set best_distance 1e30
@@ -119,6 +137,7 @@ proc band_of {point} {
 }
 
 proc in_band {point band} {
+    if {$band eq "east"} { return [list [expr {max([lindex $point 0], $::east_left)}] [lindex $point 1]] }
     lassign [dict get $::bands $band] low high
     list [lindex $point 0] [expr {min(max([lindex $point 1], $low), $high)}]
 }
@@ -281,7 +300,7 @@ proc candidates {master_name band} {
     foreach inst [dict get $::free $master_name] {
         if {[dict exists $::used [$inst getName]]} continue
         set here [band_of [centre $inst]]
-        if {$here ne $band || "$here:$master_name" in $::withheld} continue
+        if {![bands_meet $here $band] || "$here:$master_name" in $::withheld} continue
         lappend found $inst
     }
     return $found

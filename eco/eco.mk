@@ -131,11 +131,11 @@ eco-spare-cases: $(ECO_SPARE_EDITS) $(FINAL_GDS)
 	mkdir -p $(ECO_CASE_RESULTS)
 	cp $(PLACE_RESULTS)/5_route.sdc $(ECO_CASE_RESULTS)/
 	status=0; $(ECO_APPLY_ENV) ECO_EDITS=$(abspath $(ECO_SPARE_EDITS)) ECO_SPARES=only \
-		ECO_SPARE_WITHHOLD='channel:sg13g2_a22oi_1' \
+		ECO_SPARE_WITHHOLD='channel:sg13g2_a22oi_1 east:sg13g2_a22oi_1' \
 		$(FLOW) FLOW_VARIANT=$(ECO_CASE_VARIANT) run RUN_SCRIPT=$(abspath eco/apply.tcl) \
 		RUN_LOG_NAME_STEM=5_eco_apply > /dev/null 2>&1 || status=$$?; \
 	grep 'ECO: the' $(ECO_CASE_LOG); \
-	test $$status -ne 0 && grep -q 'ECO: the channel band has no free sg13g2_a22oi_1 left for' $(ECO_CASE_LOG)
+	test $$status -ne 0 && grep -q 'ECO: the \(channel\|east\) band has no free sg13g2_a22oi_1 left for' $(ECO_CASE_LOG)
 
 $(ECO_STAMPS)-timing.sum: $(ECO_ROUTED) FORCE
 	$(call stamp,$(ECO_ROUTED) $(ECO_TIMING) $(FLOW_SDC))

@@ -88,7 +88,18 @@ foreach inst [$block getInsts] {
 set row_bottom [tcl::mathfunc::min {*}$rows]
 set row_top [tcl::mathfunc::max {*}$rows]
 set row_middle [expr {($row_bottom + $row_top) / 2}]
+# The core east of the SRAMs is one band of its own that meets every other, as in the ECO stage.
+set sram_right [$core xMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} { set sram_right [expr {max($sram_right, [[$inst getBBox] xMax])}] }
+}
+set east_left [expr {$sram_right + 10 * $units}]
+if {[$core xMax] - $east_left < 100 * $units} { set east_left [expr {[$core xMax] + 1}] }
+proc bands_meet {first second} {
+    expr {$first eq $second || $first eq "east" || $second eq "east"}
+}
 proc band_at {place} {
+    if {[lindex $place 0] >= $::east_left} { return east }
     set y [lindex $place 1]
     expr {$y < $::row_middle - ($::row_top - $::row_bottom) / 4 ? "south" : ($y > $::row_middle + ($::row_top - $::row_bottom) / 4 ? "north" : "channel")}
 }
@@ -98,7 +109,7 @@ proc take_spare {types place} {
     set best_cost 1e30
     foreach master_name $types {
         foreach inst [dict get $::free $master_name] {
-            if {[band_at [centre $inst]] ne [band_at $place]} continue
+            if {![bands_meet [band_at [centre $inst]] [band_at $place]]} continue
             set cost [distance [centre $inst] $place]
             if {$cost < $best_cost} {
                 set best $inst
@@ -222,7 +233,7 @@ proc swap_driver {net} {
         if {![dict exists $::free $type]} continue
         set bonus [expr {$type eq $master_name ? 0 : $::swap_reach}]
         foreach candidate [dict get $::free $type] {
-            if {[band_at [centre $candidate]] ne [band_at $place]} continue
+            if {![bands_meet [band_at [centre $candidate]] [band_at $place]]} continue
             set cost [expr {[wire_cost $inst [centre $candidate]] - $bonus}]
             if {$cost < $best_cost} {
                 set best $candidate
