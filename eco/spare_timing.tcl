@@ -61,7 +61,7 @@ set repair_buffers {sg13g2_buf_8 sg13g2_buf_4}
 set hold_cell sg13g2_dlygate4sd3_1
 set stronger {
     sg13g2_inv_1 sg13g2_inv_4 sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_2
-    sg13g2_a21oi_1 sg13g2_a21oi_2
+    sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4
 }
 set swap_reach [expr {40 * $units}]
 set move_gain [expr {20 * $units}]
@@ -336,6 +336,51 @@ proc slow_nets {path_end} {
     lsort -real -decreasing -index 1 $found
 }
 
+# FANOUT
+# A net that the change left with more loads than the kit's fanout limit keeps its nearest
+# loads and hands the rest to a free spare buffer among them, one split in each round.
+set fanout_limit 8
+proc split_net {net} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $::fanout_limit} { return 0 }
+    set place [centre [$driver getInst]]
+    set ranked {}
+    foreach load $loads { lappend ranked [list $load [distance [centre [$load getInst]] $place]] }
+    set moved [lrange [lsort -integer -index 1 $ranked] [expr {$::fanout_limit - 1}] end]
+    set x 0
+    set y 0
+    foreach entry $moved {
+        lassign [centre [[lindex $entry 0] getInst]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set among [list [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]]
+    set buffer [take_spare $::repair_buffers $among]
+    if {$buffer eq ""} {
+        puts "ECO: no free buffer in the [band_at $among] band to split [$net getName]"
+        return 0
+    }
+    incr ::repair_count
+    set load_net [odb::dbNet_create $::block eco_repair_$::repair_count]
+    foreach entry $moved {
+        set load [lindex $entry 0]
+        $load disconnect
+        $load connect $load_net
+    }
+    wire_spare $buffer A X $net $load_net
+    puts $::log [format "split %s: %d loads to %s (%s)" [$net getName] [llength $moved] [$buffer getName] \
+        [[$buffer getMaster] getName]]
+    return 1
+}
+
 # REPAIR ROUNDS
 # Each round reads the routed wires, mends the slowest ECO stage of every path that misses
 # setup by less than the margin at the slow corner if it takes 0.4 ns or more (then 0.25 and
@@ -351,6 +396,9 @@ for {set round 1} {$round <= 10} {incr round} {
     set changed [dict create]
     set done [dict create]
     global_route -start_incremental
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [eco_net $net]} { split_net $net }
+    }
     set ends [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
         -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
     foreach path_end $ends {
