@@ -5,10 +5,11 @@ name = "titlis_lac_compact_eco_fallback"
 design = "compact/eco_design.json"
 
 # PATIENCE
-# The check against the RTL runs beside the other checks of a whole run and ran out of its
-# time (a second read of the RTL, its proof cut to a conflict limit of 100) after about 99
-# minutes under the load of a release run, where it needs about 130 s alone.
-patience = 4
+# The check against the RTL shares a whole run's cores with the netlist simulations. In such a
+# run on the repaired RTL its read of the RTL took 36 to 56 minutes (8 s alone), and the proof
+# that followed was cut to a conflict limit of 100, at patience 4 as well. Sixteen gives its
+# time-outs four times that room.
+patience = 16
 
 # FILES
 [files]

@@ -4,6 +4,13 @@ include = ["signoff/titlis_lac.limits.toml", "signoff/titlis_lac.power.toml", "s
 name = "titlis_lac_eco_fallback"
 design = "eco/design.json"
 
+# PATIENCE
+# The check against the RTL shares a whole run's cores with the netlist simulations. In such a
+# run on the repaired RTL its read of the RTL took 36 to 56 minutes (8 s alone), and the proof
+# that followed was cut to a conflict limit of 100, at patience 4 as well. Sixteen gives its
+# time-outs four times that room.
+patience = 16
+
 # FILES
 [files]
 synth = "build/eco/synth/titlis_lac.v"
