@@ -368,15 +368,15 @@ driver. Lines of that run:
    FAIL  tests/cases/handoff_not_standalone.sdc at fast: READBACK FAILED: Error 115: handoff_not_standalone.sdc
          line 6, library 'sg13g2_stdcell_slow_1p08V_125C' not found.
 
-Clock insertion of release 1.3
+Clock insertion of release 1.5
 ------------------------------
 
-Release 1.3 adds 51 spare flops to the trees' sinks and moves the cells
-beside the spare clusters, which changes the base revision's insertion
-delay by up to 0.07 ns at the slow corner. The chip's clock tree must
-balance against these figures, the first entries of the base revision's
-Liberty views from the fresh build of release 1.3, at the smallest slew
-and load, in the same form as below:
+Release 1.5 lays the base revision out again from the repaired RTL, which
+moves its cells and trees. The chip's clock tree must balance against
+these figures, the first entries of the base revision's Liberty views of
+release 1.5 (``make views-all`` on a build whose final DEFs equal the
+release's digests), at the smallest slew and load, in the same form as
+below:
 
 .. list-table::
    :header-rows: 1
@@ -386,41 +386,14 @@ and load, in the same form as below:
      - ``sample_clk`` insertion, min and max (ns)
      - ``pipe_clk`` insertion, min and max (ns)
    * - slow
-     - 1.116, 1.348
-     - 1.117, 1.330
+     - 1.119, 1.289
+     - 1.127, 1.312
    * - typ
-     - 0.690, 0.841
-     - 0.692, 0.832
+     - 0.683, 0.809
+     - 0.700, 0.819
    * - fast
-     - 0.457, 0.573
-     - 0.458, 0.548
-
-Clock insertion of release 1.2
-------------------------------
-
-Release 1.2 builds both clock trees with the project's own script
-(*Titlis-LAC specification*, section Clock structure), and the block's
-insertion delay is about 0.5 ns shorter at the slow corner than in the
-releases before it. The chip's clock tree must balance against the new
-figures. These are the first entries of the base revision's Liberty
-views from the build of commit 5aa9839, at the smallest slew and load:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28
-
-   * - Corner
-     - ``sample_clk`` insertion, min and max (ns)
-     - ``pipe_clk`` insertion, min and max (ns)
-   * - slow
-     - 1.049, 1.297
-     - 1.129, 1.298
-   * - typ
-     - 0.653, 0.821
-     - 0.699, 0.809
-   * - fast
-     - 0.438, 0.555
-     - 0.461, 0.545
+     - 0.447, 0.557
+     - 0.461, 0.544
 
 The figures in the section below are those of the earlier build that it
 names.
@@ -589,8 +562,7 @@ rules as in the released design (section Power).
 The derivative's trees are shorter than the released design's, since its
 core is narrower. The chip's clock tree must balance against these
 figures, the first entries of the derivative's base revision Liberty
-views from the fresh build of release 1.4.1, at the smallest slew and
-load (release 1.4's differ by at most 2 ps):
+views of release 1.5, at the smallest slew and load:
 
 .. list-table::
    :header-rows: 1
@@ -600,14 +572,14 @@ load (release 1.4's differ by at most 2 ps):
      - ``sample_clk`` insertion, min and max (ns)
      - ``pipe_clk`` insertion, min and max (ns)
    * - slow
-     - 0.984, 1.174
-     - 1.075, 1.252
+     - 0.980, 1.187
+     - 1.040, 1.293
    * - typ
-     - 0.611, 0.734
-     - 0.678, 0.786
+     - 0.616, 0.749
+     - 0.647, 0.800
    * - fast
-     - 0.410, 0.486
-     - 0.457, 0.525
+     - 0.414, 0.498
+     - 0.432, 0.521
 
 The ECO revision's views were compared with the base revision's abstract:
 same outline and 212 pins on the same layers and places, in the LEF and in

@@ -1265,7 +1265,8 @@ and no output is read. ``ECO_SPARES`` selects one of three ways.
   with random vectors. The mapping is timed. It takes the latest arrival
   at each existing net that the change reads and the required time at
   each pin it drives from the base layout at the slow corner, so that late
-  sources pass few gates.
+  sources pass few gates. A buffer that the timed mapping puts in is
+  taken as a wire, since the pool's logic types hold none.
 - ``first`` (the fallback, ``make eco-gds ECO_VARIANT=fallback``) wires a
   free spare of the cell's type where one stands within 60 um of the
   cell's first place, and adds the rest on every layer.
@@ -1276,6 +1277,9 @@ The assignment works in this order.
 1. Each cell's band is that of the registers its logic ends at, passed
    back through the new cells. A gate of ``capture_ctrl`` therefore never
    takes a spare across the lower SRAM row, which blocks Metal1 to Metal4.
+   Where the SRAMs end 100 um or more short of the core's east edge, as in
+   the derivative, the core east of them is an east band that meets every
+   other band, because no row stands there.
 2. Each register takes the nearest free spare flop in its band whose clock
    traces back to ``sample_clk`` through buffers alone and whose reset net
    is one of the register's reset nets. The spare keeps its leaf, scan
@@ -1296,12 +1300,15 @@ are extracted, every path within 0.15 ns of failing setup at the slow
 corner has its slowest ECO stage mended if that stage takes 0.4 ns or
 more, and every register input that misses hold at the fast corner gets a
 spare delay cell. When no such stage is left while setup is short of
-0.1 ns, the floor drops to 0.25 ns and then 0.15 ns. A weak gate hands its
-function to a free spare of a larger drive within 40 um. Failing that, a
-net that spans more than 80 um and is not driven by a buffer gets a spare
-buffer within 60 um of its driver. The changed nets are routed again after
-each round, and fast hold is read again on the new wires. In the fallback
-repair may add and size cells, as in release 1.2.
+0.1 ns, the floor drops to 0.25 ns and then 0.15 ns. A weak gate, or a
+buffer of drive 1 or 2, hands its function to a free spare of a larger
+drive within 40 um. Failing that, a net that spans more than 80 um and is
+not driven by a buffer gets a spare buffer within 60 um of its driver. A
+net that the change leaves with more than eight loads, the kit's fanout
+limit, keeps its seven nearest and hands the rest to a spare buffer among
+them. The changed nets are routed again after each round, and fast hold is
+read again on the new wires. In the fallback repair may add and size
+cells, as in release 1.2.
 
 Layers and checks
 -----------------
@@ -1911,9 +1918,11 @@ On the derivative's base the fallback wired 97 gates on spares and added
 34 cells, and the metal-only ECO met timing at its first attempt with
 146 pool spares, 9 gates freed by the change and 8 spare flops, five of
 them the counter cluster's (run record *Release 1.4*). On the base of
-release 1.4.1, whose hold repair after routing changed the routes that the
-ECO meets, the same ECO closes with 0 cells added and 0 moved at +0.028 ns
-of setup (run record *Release 1.4.1*). Its sign-off configuration lists
-no retimed registers: the check against the RTL pairs the counter's spare
-flops with their registers when it runs with its full effort; its failure
-when a long run cuts that effort is the tool's and is listed as open.
+release 1.5, laid out from the repaired RTL, the capture logic stands
+east of the SRAMs between the rows' heights, which the east band of
+section ECO stage serves. The metal-only ECO closes there with 0 cells
+added and 0 moved (run record *Release 1.5*). Its sign-off configuration
+lists no retimed registers: the check against the RTL pairs the counter's
+spare flops with their registers when it runs with its full effort, and
+the configuration's patience keeps that effort under the load of a whole
+run.

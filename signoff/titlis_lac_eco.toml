@@ -6,10 +6,11 @@ name = "titlis_lac_eco"
 design = "eco/design.json"
 
 # PATIENCE
-# The check against the RTL shares a whole run's cores with the netlist simulations. In such a
-# run on the repaired RTL its read of the RTL took 36 to 56 minutes (8 s alone), and the proof
-# that followed was cut to a conflict limit of 100, at patience 4 as well. Sixteen gives its
-# time-outs four times that room.
+# The check against the RTL waits for cores behind the netlist simulations' bench builds, each
+# of which holds its cores for 15 to 20 minutes. In whole runs of the repaired design its read
+# of the RTL ended 20 to 56 minutes after the check began (8 s alone) and its small proofs
+# waited up to 27 minutes each, and two whole runs of release 1.4.1 ran it out of its time.
+# Sixteen times its time-outs covers the longest of these waits several times over.
 patience = 16
 
 # FILES
