@@ -311,7 +311,6 @@ signoff-base: $(FINAL_GDS)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
 		OWNSIM_DIR=$(BUILD)/own/$(TOP) || failed=1; \
 	$(MAKE) --no-print-directory xsim || failed=1; \
-	$(if $(filter titlis_lac,$(DESIGN)),$(MAKE) --no-print-directory release-equiv || failed=1;) \
 	test $$failed -eq 0
 
 # RELEASED LAYOUTS
@@ -417,7 +416,9 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sum
 # EQUIVALENCE WITH RELEASE 1.1
 # The synthesized netlist of the working RTL against the RTL of release 1.1, taken from the
 # repository's history, with clock gates read as enables. Together with the check above this
-# shows that the power changes of release 1.2 keep every register's function.
+# showed that the power changes of release 1.2 keep every register's function. The RTL repairs
+# of release 1.5 change that function, so the check and its case stand outside CI and make
+# signoff; they run as intended at 84c2468, the last commit with release 1.1's function.
 RELEASE_COMMIT = 6ef97cd
 RELEASE_DIR = $(BUILD)/release-1.1
 RELEASE_EQUIV_DIR = $(BUILD)/release-equiv
@@ -483,7 +484,7 @@ $(BUILD)/stamps/early.passed: $(BUILD)/stamps/early.sum
 # CONTINUOUS INTEGRATION
 # The lock, the bench with its coverage and mutants, then the flow through placement with its checks.
 FUNCTION_DIR = $(BUILD)/ci/function
-CI_TARGETS = function release-equiv gate-copy-cases eco-remap-cases eco-stop-sweep eco-stop-sweep-cases \
+CI_TARGETS = function gate-copy-cases eco-remap-cases eco-stop-sweep eco-stop-sweep-cases \
 	drc-extra-cases mutant-survivors-cases place place-check equiv early xsim ci-compact
 .PHONY: ci ci-compact check-tools function model
 ci:
