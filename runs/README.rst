@@ -59,4 +59,13 @@ derivative 1.4.1, ECO T1   GDS, part sign-off  -0.055               not read    
 derivative 1.4.1, fresh    GDS, sign-off       0.998                0.463              0.000     0.071      0         0         548,513          release_1_4_1.rst
 1.4.1 fallback, fresh      GDS, sign-off       0.396                0.463              0.000     0.069      not read  0         548,235          release_1_4_1.rst
 1.4.1 ECO, fresh           GDS, sign-off       0.028                0.464              0.000     0.066      not read  0         548,513          release_1_4_1.rst
+derivative 1.5, ECO T1     ECO stage           -1.807               not read           not read  0.100      not read  not run   not read         release_1_5.rst
+derivative 1.5, ECO T2     GDS, part sign-off  0.466                not read           not read  0.096      not read  not run   not read         release_1_5.rst
+1.5 released ECO, T1       GDS, part sign-off  -0.046               not read           -0.046    0.066      not read  not run   not read         release_1_5.rst
+release 1.5, fresh         GDS, sign-off       0.697                0.812              0.000     0.067      0         0         589,074          release_1_5.rst
+1.5 fallback, fresh        GDS, sign-off       0.569                0.812              0.000     0.067      not read  0         589,029          release_1_5.rst
+1.5 released ECO, fresh    GDS, sign-off       0.273                0.812              0.000     0.066      not read  0         589,074          release_1_5.rst
+derivative 1.5, fresh      GDS, sign-off       1.321                0.487              0.000     0.094      0         0         535,731          release_1_5.rst
+1.5 derivative fallback    GDS, sign-off       0.727                0.487              0.000     0.097      not read  0         535,781          release_1_5.rst
+1.5 derivative ECO         GDS, sign-off       0.217                0.488              0.000     0.096      not read  0         535,731          release_1_5.rst
 =========================  ==================  ===================  =================  ========  =========  ========  ========  ===============  ========================
