@@ -423,7 +423,7 @@ causes of these power changes were not studied.
 .. code-block:: text
 
    SIGNOFF PASS titlis_lac_compact_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults   (85 min)
-   titlis_lac_compact_eco: still running when this record was written (started at 20:42)
+   titlis_lac_compact_eco: stopped unfinished after 20 minutes, 5 checks passed by then
 
 The released design's configurations and the derivative's base had no
 release run in this release.
@@ -448,7 +448,8 @@ What was not run
 
 - The kit's extra DRC rules and the stricter antenna deck on the GDS of
   this release.
-- Release runs of the released design and of the derivative's base.
+- Release runs of the released design and of the derivative's base, and
+  a finished release run of the derivative's metal-only ECO revision.
 - The released design's ECO bench build was not shortened (the STOP
   sweep's forked process makes it take 18 to 20 minutes).
 

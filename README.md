@@ -67,7 +67,7 @@ with release 1.1's RTL ended inconclusive, as it must now that the function diff
 its base part; that job has been outside `make signoff` and CI since d379601. `runs/signoff.csv`
 is these runs' record. `signoff run --release` in the same clone passed on
 `titlis_lac_compact_eco_fallback` (31 checks, the record compared, 85 minutes); on
-`titlis_lac_compact_eco` it was still running when this was recorded. The released design's configurations and the derivative's
+`titlis_lac_compact_eco` it was stopped unfinished after 20 minutes (5 checks passed by then), when this release was recorded. The released design's configurations and the derivative's
 base had no release run in this release. CI (`.ci/run` with an empty HOME, clean clone of
 ec33771) failed 2 of 14 targets: the equivalence with release 1.1's RTL (above) and the
 floorplan check's placed utilization of the released base (52.0% against its bound of 52% before
@@ -140,7 +140,8 @@ test for each, and all six configurations of both designs are laid out again fro
 RTL and signed off from a fresh clone with the locked limits compared. Both metal-only ECO
 revisions add and move no cell. Sign-off's check against the RTL is no longer waived: it passes
 on every configuration, with `patience = 16` on the four ECO configurations. The derivative's
-fallback passed its release run. The listed miss is the floorplan check's placed utilization of
+fallback passed its release run. Its metal-only ECO revision's release run was stopped unfinished, so that
+revision has no release verdict in this release. The listed miss is the floorplan check's placed utilization of
 the released base (52.0%, above its bound of 52% before routing by less than 0.05 points; routed
 53.2%), which stands in `tb/pending` and fails CI's `place-check`.
 
