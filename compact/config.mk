@@ -11,6 +11,9 @@ export PDN_TCL = $(COMPACT_DIR)/pdn.tcl
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_post.tcl
+# The macros' constant inputs keep a tie cell each, as in the derivative's layouts of
+# release 1.5, whose placed utilization lies within the floorplan check's bounds.
+export SRAM_TIE_MASTERS =
 
 # TIMING ECO
 # Every end under 0.1 ns of hold at the fast corner on the routed extraction is repaired to

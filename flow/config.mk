@@ -43,6 +43,9 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_report.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_report.tcl
+# The SRAMs' constant inputs share tie cells, eight pins a tie (sram_ties.tcl).
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
+export SRAM_TIE_MASTERS = $(SRAM)
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2

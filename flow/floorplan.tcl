@@ -60,6 +60,35 @@ foreach row {0 4} {
         [$left yMin] [expr {[$right xMin] - round($floorplan(side_halo) * $dbu)}] [$left yMax]
 }
 
+# The mouths of the centre gaps, north of the upper row, south of the lower row and on both
+# sides of the middle channel, are the layout's tightest areas at global routing: every
+# north-south route turns into the gap there, beside the pins of the cells placed at the
+# mouth. Soft blockages keep the global placer's cells back from each mouth, by 30 um each
+# way, beside the gap and 30 um into the open core or the channel; legalization may still
+# use them.
+set mouth_reach [expr {round(30.0 * $dbu)}]
+set pin [expr {round($floorplan(pin_halo) * $dbu)}]
+set halo [expr {round($floorplan(side_halo) * $dbu)}]
+foreach row {0 4} {
+    set left [[$block findInst [lindex $srams [expr {$row + 1}]]] getBBox]
+    set right [[$block findInst [lindex $srams [expr {$row + 2}]]] getBBox]
+    set x1 [expr {[$left xMax] - $mouth_reach}]
+    set x2 [expr {[$right xMin] + $mouth_reach}]
+    if {$row == 0} {
+        set outer [expr {[$left yMin] - $halo}]
+        set mouths [list [list [expr {$outer - $mouth_reach}] $outer] \
+                         [list [expr {[$left yMax] + $pin}] [expr {[$left yMax] + $pin + $mouth_reach}]]]
+    } else {
+        set outer [expr {[$left yMax] + $halo}]
+        set mouths [list [list $outer [expr {$outer + $mouth_reach}]] \
+                         [list [expr {[$left yMin] - $pin - $mouth_reach}] [expr {[$left yMin] - $pin}]]]
+    }
+    foreach mouth $mouths {
+        lassign $mouth y1 y2
+        [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+    }
+}
+
 # The 5 um slots between neighbours hold a few tracks beside the macros' side edges, which
 # global routing overfills with nets that belong in the centre gap. They take no signal wires.
 set metals [lmap name {Metal2 Metal3 Metal4} {[ord::get_db_tech] findLayer $name}]
