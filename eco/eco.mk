@@ -81,6 +81,11 @@ ECO_FLOW_VARIANT = eco
 ECO_SPARES = only
 ECO_APPLIED_EDITS = $(ECO_SPARE_EDITS)
 ECO_TIMING = eco/spare_timing.tcl
+# On the released design the metal-only repair also mends the base gates and nets of a late
+# path, buffers drive-1 gates with four loads or more, and splits far loads off slow nets
+# (spare_timing.tcl). The derivative's metal-only revision of release 1.5 was built and signed
+# off without these.
+ECO_REPAIR_BASE = $(if $(filter titlis_lac,$(DESIGN)),1)
 ECO_CONFIG = signoff/$(ECO_TOP).toml
 else
 ECO_FLOW_VARIANT = eco_fallback
@@ -138,11 +143,11 @@ eco-spare-cases: $(ECO_SPARE_EDITS) $(FINAL_GDS)
 	test $$status -ne 0 && grep -q 'ECO: the \(channel\|east\) band has no free sg13g2_a22oi_1 left for' $(ECO_CASE_LOG)
 
 $(ECO_STAMPS)-timing.sum: $(ECO_ROUTED) FORCE
-	$(call stamp,$(ECO_ROUTED) $(ECO_TIMING) $(FLOW_SDC))
+	$(call stamp,$(ECO_ROUTED) $(ECO_TIMING) $(FLOW_SDC),$(ECO_REPAIR_BASE))
 
 $(ECO_TIMED): $(ECO_STAMPS)-timing.sum
 	rm -f $(ECO_RESULTS)/5_4_*
-	$(ECO_FLOW) run RUN_SCRIPT=$(abspath $(ECO_TIMING)) RUN_LOG_NAME_STEM=5_4_eco
+	ECO_REPAIR_BASE=$(ECO_REPAIR_BASE) $(ECO_FLOW) run RUN_SCRIPT=$(abspath $(ECO_TIMING)) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
 $(ECO_FINAL_GDS): $(ECO_TIMED)

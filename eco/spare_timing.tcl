@@ -142,6 +142,8 @@ proc wire_spare {inst input output in_net out_net} {
 # BUFFERING
 # Only nets spanning more than buffer_span um get a buffer, since on a shorter wire the buffer
 # costs more than the weak driver, and a buffer never drives another, which only adds delay.
+# With ECO_REPAIR_BASE set to 1, a drive-1 gate with four loads or more gets one on a shorter
+# net too, where the loads' pins, not the wire, make the stage slow.
 # Nor does a buffer follow any driver of drive 4 or more: the pool's buffers drive no harder,
 # so the stage only adds its own delay (on the compact derivative a buf_4 behind an inv_4 cost
 # its path 0.08 ns).
@@ -168,7 +170,7 @@ proc buffer_net {net} {
     }
     if {$driver eq ""} { return 0 }
     set place [centre [$driver getInst]]
-    if {[net_span $net] < $::buffer_span} { return 0 }
+    if {[net_span $net] < $::buffer_span && !($::repair_base && [driver_strength $net] == 1 && [load_count $net] >= 4)} { return 0 }
     if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
     if {[driver_strength $net] >= 4} { return 0 }
     set buffer [take_spare $::repair_buffers $place]
@@ -223,6 +225,7 @@ proc swap_driver {net} {
     if {$driver eq ""} { return 0 }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} { return 0 }
     if {[[$inst getMaster] isSequential] || ![dict exists $::free $master_name] && ![dict exists $::stronger $master_name]} { return 0 }
     set place [centre $inst]
     set types [list $master_name]
@@ -321,6 +324,10 @@ proc eco_net {net} {
     return 0
 }
 
+# With ECO_REPAIR_BASE set to 1, the base revision's gates and nets on such a path are mended
+# like the ECO's: a path that the change makes late also runs through base gates sized for
+# the slack that they had before it.
+set repair_base [expr {[info exists ::env(ECO_REPAIR_BASE)] && $::env(ECO_REPAIR_BASE) eq "1"}]
 proc slow_nets {path_end} {
     set points [get_property $path_end points]
     set found {}
@@ -328,7 +335,7 @@ proc slow_nets {path_end} {
         set pin [sta::sta_to_db_pin [get_property [lindex $points $i] pin]]
         if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
         set net [$pin getNet]
-        if {$net eq "NULL" || ![eco_net $net]} continue
+        if {$net eq "NULL" || !($::repair_base || [eco_net $net])} continue
         set stage [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] \
             - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
         lappend found [list $net $stage]
@@ -381,6 +388,55 @@ proc split_net {net} {
     return 1
 }
 
+# FAR LOADS
+# With ECO_REPAIR_BASE set to 1, a slow net with loads beside its driver and others more than
+# far_reach um away, across a row of SRAMs or along a band, hands the far loads to a free
+# spare buffer beside the driver, so that the near loads no longer wait on the long wire.
+set far_reach [expr {150 * $units}]
+set near_reach [expr {60 * $units}]
+proc isolate_far {net} {
+    set driver ""
+    set near {}
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set place [centre [$driver getInst]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set gap [distance [centre [$iterm getInst]] $place]
+        if {$gap > $::far_reach} {
+            lappend far $iterm
+        } elseif {$gap <= $::near_reach} {
+            lappend near $iterm
+        }
+    }
+    if {![llength $far] || ![llength $near]} { return 0 }
+    set buffer [take_spare $::repair_buffers $place]
+    if {$buffer eq ""} { return 0 }
+    if {[distance [centre $buffer] $place] > $::buffer_reach} {
+        dict lappend ::free [[$buffer getMaster] getName] $buffer
+        $buffer setDoNotTouch 1
+        return 0
+    }
+    incr ::repair_count
+    set load_net [odb::dbNet_create $::block eco_repair_$::repair_count]
+    foreach load $far {
+        set inst [$load getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $load disconnect
+        $load connect $load_net
+        $inst setDoNotTouch $kept
+    }
+    wire_spare $buffer A X $net $load_net
+    puts $::log [format "isolate %s: %d far loads to %s (%s), %.1f um from its driver" [$net getName] \
+        [llength $far] [$buffer getName] [[$buffer getMaster] getName] \
+        [expr {double([distance [centre $buffer] $place]) / $::units}]]
+    return 1
+}
+
 # REPAIR ROUNDS
 # Each round reads the routed wires, mends the slowest ECO stage of every path that misses
 # setup by less than the margin at the slow corner if it takes 0.4 ns or more (then 0.25 and
@@ -407,7 +463,7 @@ for {set round 1} {$round <= 10} {incr round} {
             if {[dict exists $done [$net getName]]} break
             if {[lindex $entry 1] < $stage_floor} break
             dict set done [$net getName] 1
-            if {[swap_driver $net] || [buffer_net $net]} break
+            if {($repair_base && [isolate_far $net]) || [swap_driver $net] || [buffer_net $net]} break
         }
     }
     set ends [find_timing_paths -path_delay min -corner fast -group_path_count 400 \
