@@ -49,11 +49,13 @@ all: place
 
 # CONTENT STAMPS
 # A stage reruns when the checksum of its inputs changes, whatever their dates. The stamp
-# file is rewritten only when the checksum differs, so make sees a new date only then.
+# file is rewritten only when the checksum differs, so make sees a new date only then. Each
+# make process writes its own draft, so that targets run side by side in one clone never
+# take each other's.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # SYNTHESIS
