@@ -156,6 +156,43 @@ $(ECO_DB): $(BUILD)/stamps/eco.sum
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
+# DEF READ BACK
+# Sign-off reads the final DEF. Read back and extracted, a net whose paths, as the router wrote
+# them, touch the paths before them only at their ends can come out with a pin apart from the
+# rest of the net, which sign-off takes as partial parasitics (one spare tie net of release 1.5).
+# The DEF is read back and extracted as sign-off does (scripts/def_extract.tcl); each net with a
+# pin apart (scripts/spef_open.py) has its paths put in an order in which every path starts on
+# the wiring before it, with the same shapes (scripts/def_order_paths.py), and the DEF is read
+# back again. The stage fails if a pin is still apart or a step cannot run.
+READBACK_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)
+READBACK_FILES = scripts/def_extract.tcl scripts/spef_open.py scripts/def_order_paths.py
+READBACK_EXTRACT = LEFS="$(READBACK_LEFS)" RCX_RULES=$(VIEWS_RCX_RULES) $(PIN) openroad -no_splash -exit scripts/def_extract.tcl
+define readback
+	rm -rf $(2)
+	mkdir -p $(2)
+	DEF_IN=$(1) SPEF_OUT=$(2)/read.spef $(READBACK_EXTRACT) > $(2)/read.log
+	status=0; python3 scripts/spef_open.py $(2)/read.spef --nets $(2)/nets.txt > $(2)/read.txt || status=$$?; \
+		cat $(2)/read.txt; test $$status -le 1
+	if test -s $(2)/nets.txt; then \
+		python3 scripts/def_order_paths.py $(1) $(2)/ordered.def --nets $(2)/nets.txt && mv $(2)/ordered.def $(1) && \
+		DEF_IN=$(1) SPEF_OUT=$(2)/reread.spef $(READBACK_EXTRACT) > $(2)/reread.log && \
+		python3 scripts/spef_open.py $(2)/reread.spef; fi
+endef
+
+# The read-back check on a net with a pin apart and on a cut file, and the ordering on a net
+# whose paths do not touch, each of which must fail.
+.PHONY: readback-cases
+readback-cases:
+	mkdir -p $(BUILD)
+	status=0; python3 scripts/spef_open.py tests/cases/spef_pin_apart.spef > $(BUILD)/readback_apart.txt || status=$$?; \
+		cat $(BUILD)/readback_apart.txt; test $$status -eq 1 && grep -q '^FAIL  tie_net: pins in 2 parts' $(BUILD)/readback_apart.txt \
+		&& ! grep -q whole_net $(BUILD)/readback_apart.txt
+	status=0; python3 scripts/spef_open.py tests/cases/spef_cut.spef > $(BUILD)/readback_cut.txt || status=$$?; \
+		cat $(BUILD)/readback_cut.txt; test $$status -eq 2 && grep -q 'has no \*END' $(BUILD)/readback_cut.txt
+	status=0; python3 scripts/def_order_paths.py tests/cases/def_paths_apart.def $(BUILD)/readback_order.def \
+		--nets tests/cases/def_paths_apart.nets > $(BUILD)/readback_order.txt || status=$$?; \
+		cat $(BUILD)/readback_order.txt; test $$status -eq 2 && grep -q 'touch none of the others' $(BUILD)/readback_order.txt
+
 # FINAL LAYOUT
 # The final database, DEF, netlist and SPEF, and the GDS merged with the SRAMs' own.
 FINAL_DEF = $(PLACE_RESULTS)/6_final.def
@@ -163,7 +200,7 @@ FINAL_GDS = $(PLACE_RESULTS)/6_final.gds
 gds layout: $(FINAL_GDS)
 
 $(BUILD)/stamps/final.sum: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) flow/route.mk)
+	$(call stamp,$(ECO_DB) flow/route.mk $(READBACK_FILES))
 
 # The stock finish would copy 5_route.odb as its density fill, which this flow leaves out,
 # so the ECO's database takes that place.
@@ -171,6 +208,7 @@ $(FINAL_GDS): $(BUILD)/stamps/final.sum
 	rm -f $(PLACE_RESULTS)/6_*
 	cp $(ECO_DB) $(PLACE_RESULTS)/6_1_fill.odb
 	$(FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+	$(call readback,$(FINAL_DEF),$(PLACE_REPORTS)/readback)
 	$(FLOW) do-gds
 
 # ROUTED PICTURE
@@ -487,7 +525,7 @@ $(BUILD)/stamps/early.passed: $(BUILD)/stamps/early.sum
 # The lock, the bench with its coverage and mutants, then the flow through placement with its checks.
 FUNCTION_DIR = $(BUILD)/ci/function
 CI_TARGETS = function gate-copy-cases eco-remap-cases eco-stop-sweep eco-stop-sweep-cases \
-	drc-extra-cases mutant-survivors-cases place place-check equiv early xsim ci-compact
+	drc-extra-cases mutant-survivors-cases readback-cases place place-check equiv early xsim ci-compact
 .PHONY: ci ci-compact check-tools function model
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)

@@ -150,10 +150,14 @@ $(ECO_TIMED): $(ECO_STAMPS)-timing.sum
 	ECO_REPAIR_BASE=$(ECO_REPAIR_BASE) $(ECO_FLOW) run RUN_SCRIPT=$(abspath $(ECO_TIMING)) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
-$(ECO_FINAL_GDS): $(ECO_TIMED)
+$(ECO_STAMPS)-final.sum: $(ECO_TIMED) FORCE
+	$(call stamp,$(ECO_TIMED) flow/route.mk $(READBACK_FILES))
+
+$(ECO_FINAL_GDS): $(ECO_STAMPS)-final.sum
 	rm -f $(ECO_RESULTS)/6_*
 	cp $(ECO_TIMED) $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+	$(call readback,$(ECO_FINAL_DEF),$(PLACE_DIR)/reports/ihp-sg13g2/$(TOP)/$(ECO_FLOW_VARIANT)/readback)
 	$(ECO_FLOW) do-gds
 
 # EQUIVALENCE
