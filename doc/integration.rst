@@ -386,14 +386,14 @@ below:
      - ``sample_clk`` insertion, min and max (ns)
      - ``pipe_clk`` insertion, min and max (ns)
    * - slow
-     - 1.119, 1.289
-     - 1.127, 1.312
+     - 1.091, 1.260
+     - 1.133, 1.320
    * - typ
-     - 0.683, 0.809
-     - 0.700, 0.819
+     - 0.676, 0.791
+     - 0.703, 0.830
    * - fast
-     - 0.447, 0.557
-     - 0.461, 0.544
+     - 0.448, 0.529
+     - 0.466, 0.554
 
 The figures in the section below are those of the earlier build that it
 names.

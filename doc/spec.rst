@@ -788,6 +788,15 @@ a netlist sizes the core more than 1% away from it. With the flow's data
 slew limit the signed-off layout holds 567,553 um2 of cells, 52.4% with
 the SRAMs (run record *Closure from a clean checkout*).
 
+The first timing repair gives every constant input its own tie cell, about
+250 for each SRAM's bit masks, test-port inputs and delay selects. Along
+each SRAM's pin edge, up to eight pins of the same constant within 40 um
+then share the first pin's tie cell (``flow/sram_ties.tcl``); the kept tie
+cells are ``dont_touch``. In release 1.5 this keeps 336 of 2,032 tie
+cells, and the base holds 51.5% placed and 52.8% routed (578,394 um2 of
+cells, run record *Release 1.5*). The derivative keeps a tie cell for each
+pin.
+
 Regions
 -------
 
@@ -856,6 +865,12 @@ ends.
   groups are the 72-bit status record, which crosses both rows, and the
   109 nets from ``ring_read`` to ``bulk_in``. Global routing then has no
   overflow.
+- The mouths of the centre gaps, where every north-south route turns into
+  the gap beside the cells placed there, are the layout's tightest areas at
+  global routing. Soft blockages 30 um deep, reaching 30 um past each gap's
+  sides, stand north of the upper row, south of the lower row and on both
+  sides of the middle channel; they hold through global placement, and
+  legalization and repair may still place cells in them.
 
 Layers and power grid
 ---------------------
@@ -957,6 +972,21 @@ construction and tuned only by size.
   (``dlygate4sd1_1``) where a branch is far ahead. The balance looks at
   the slow corner alone, so hold at the fast corner is read again on the
   rerouted wires and the stage stops on a miss.
+
+Final DEF
+---------
+
+Sign-off reads each revision's final DEF. The final stage reads that DEF
+back and extracts it with the kit's rules, as sign-off does, and lists
+every net whose resistor network leaves a pin apart from the rest of the
+net. The router writes a net's wiring as single segments and vias, and a
+branch that meets the paths before it only at its end comes back
+unjoined: one spare tie net of release 1.5's released base read back with
+one of its seven loads apart, which sign-off's parasitics check failed.
+Each such net's paths are put in an order in which every path starts on
+the wiring before it, with the same shapes, and the DEF is read back
+again; the stage fails if a pin is still apart (``scripts/spef_open.py``,
+``scripts/def_order_paths.py``, ``make readback-cases``).
 
 Power
 =====
@@ -1306,9 +1336,14 @@ drive within 40 um. Failing that, a net that spans more than 80 um and is
 not driven by a buffer gets a spare buffer within 60 um of its driver. A
 net that the change leaves with more than eight loads, the kit's fanout
 limit, keeps its seven nearest and hands the rest to a spare buffer among
-them. The changed nets are routed again after each round, and fast hold is
-read again on the new wires. In the fallback repair may add and size
-cells, as in release 1.2.
+them. On the released design (``ECO_REPAIR_BASE``) the rounds also mend the
+base revision's gates and nets on such a path, a drive-1 gate with four
+loads or more gets a spare buffer on a shorter net too, and a slow net with
+loads within 60 um of its driver and others more than 150 um away hands
+the far ones to a spare buffer beside the driver. The derivative's
+metal-only revision is built without these. The changed nets are routed
+again after each round, and fast hold is read again on the new wires. In
+the fallback repair may add and size cells, as in release 1.2.
 
 Layers and checks
 -----------------
