@@ -62,10 +62,21 @@ derivative 1.4.1, fresh    GDS, sign-off       0.998                0.463       
 derivative 1.5, ECO T1     ECO stage           -1.807               not read           not read  0.100      not read  not run   not read         release_1_5.rst
 derivative 1.5, ECO T2     GDS, part sign-off  0.466                not read           not read  0.096      not read  not run   not read         release_1_5.rst
 1.5 released ECO, T1       GDS, part sign-off  -0.046               not read           -0.046    0.066      not read  not run   not read         release_1_5.rst
-release 1.5, fresh         GDS, sign-off       0.697                0.812              0.000     0.067      0         0         589,074          release_1_5.rst
-1.5 fallback, fresh        GDS, sign-off       0.569                0.812              0.000     0.067      not read  0         589,029          release_1_5.rst
-1.5 released ECO, fresh    GDS, sign-off       0.273                0.812              0.000     0.066      not read  0         589,074          release_1_5.rst
+1.5 first base, fresh       GDS, sign-off       0.697                0.812              0.000     0.067      0         0         589,074          release_1_5.rst
+1.5 first fallback, fresh   GDS, sign-off       0.569                0.812              0.000     0.067      not read  0         589,029          release_1_5.rst
+1.5 first ECO, fresh        GDS, sign-off       0.273                0.812              0.000     0.066      not read  0         589,074          release_1_5.rst
 derivative 1.5, fresh      GDS, sign-off       1.321                0.487              0.000     0.094      0         0         535,731          release_1_5.rst
 1.5 derivative fallback    GDS, sign-off       0.727                0.487              0.000     0.097      not read  0         535,781          release_1_5.rst
 1.5 derivative ECO         GDS, sign-off       0.217                0.488              0.000     0.096      not read  0         535,731          release_1_5.rst
+1.5 released, shared ties  global route        not read             not read           not read  not read   1         not run   557,391          release_1_5.rst
+1.5 released, gap blocks   GDS, part sign-off  0.783                not read           not read  0.040      0         0         578,394          release_1_5.rst
+1.5 released ECO, T2       ECO stage           -0.049               not read           not read  0.057      not read  not run   not read         release_1_5.rst
+1.5 released ECO, T3       ECO stage           -0.071               not read           not read  0.055      not read  not run   not read         release_1_5.rst
+1.5 released ECO, T4       ECO stage           -0.157               not read           not read  0.055      not read  not run   not read         release_1_5.rst
+1.5 released ECO, T5       ECO stage           -0.014               not read           not read  0.055      not read  not run   not read         release_1_5.rst
+1.5 released ECO, T6       ECO stage           -0.572               not read           not read  0.055      not read  not run   not read         release_1_5.rst
+1.5 released ECO, T7       GDS, part sign-off  0.215                not read           not read  0.052      not read  0         578,394          release_1_5.rst
+release 1.5, fresh         GDS, sign-off       0.783                0.859              0.000     0.040      0         0         578,394          release_1_5.rst
+1.5 fallback, fresh        GDS, sign-off       0.431                0.859              0.000     0.040      not read  0         578,257          release_1_5.rst
+1.5 released ECO, fresh    GDS, sign-off       0.215                0.858              0.000     0.052      not read  0         578,394          release_1_5.rst
 =========================  ==================  ===================  =================  ========  =========  ========  ========  ===============  ========================

@@ -7,7 +7,12 @@ designs from the repaired RTL: the released design's base revision, its
 metal-only ECO revision and fallback, and the same three of the compact
 derivative. The ECO stage needed three changes to close on the new bases,
 and the check against the RTL of the derivative's ECO configurations now
-runs with the patience that its time under load asks for.
+runs with the patience that its time under load asks for. The released
+design was then laid out a second time, after CI failed its first
+placement on the floorplan check: shared SRAM tie cells, blockages at the
+centre gaps' mouths, a wider metal-only repair and a read back of the
+final DEF (sections *The released design laid out again* and *Sign-off
+of release 1.5, at 3a9eda5*).
 
 RTL repairs
 -----------
@@ -333,8 +338,12 @@ passed in the release's runs, the longest in 5,797 s,
 about 36 times its time alone. The bases keep patience 1, since their
 checks took at most 1,585 s.
 
-Sign-off of release 1.5
------------------------
+First sign-off, at ec33771
+--------------------------
+
+The released design's figures in this section are those of its first
+layouts of release 1.5, which the next section replaces; the derivative's
+layouts are those of the release.
 
 A fresh clone of ec33771 with an empty build folder built both designs
 from synthesis in about five minutes each; the released design's three
@@ -424,9 +433,12 @@ causes of these power changes were not studied.
 
    SIGNOFF PASS titlis_lac_compact_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults   (85 min)
    titlis_lac_compact_eco: stopped unfinished after 20 minutes, 5 checks passed by then
+   SIGNOFF PASS titlis_lac_compact_eco: 31 passed; not applicable: rebuilt, levels, faults   (run again, 86 min)
 
-The released design's configurations and the derivative's base had no
-release run in this release.
+The first ``titlis_lac_compact_eco`` release run was stopped at the end
+of a session; the second ran in the same clone in the next session.
+The release runs of the released design and of the derivative's base
+came with the second sign-off (below).
 
 CI (``.ci/run``, empty HOME) on a clean clone of ec33771 ran 14 targets
 and failed two: the equivalence with release 1.1's RTL (above, since
@@ -439,17 +451,248 @@ placement:
 
 The repaired RTL's cells put the placed utilization above the check's
 bound of 52% by less than 0.05 points (the printed figure is rounded).
-The outline is frozen, and the routed utilization, 53.2%, lies within
-the check's two points of the specification's 52%. The miss stands in
-``tb/pending`` and keeps CI failing until a layout meets the bound.
+The outline is frozen, and the routed utilization, 53.2%, lay within
+the check's two points of the specification's 52%. The miss was listed
+in ``tb/pending``, and CI failed on it, so the released design was laid
+out again (next section).
+
+The released design laid out again
+----------------------------------
+
+CI on the clean clone of ec33771 failed the floorplan check of the
+released base's placement (above), so ec33771 is not the release. The
+placed base held 558,278 um2 of cells, 52.03% with the SRAMs, 640 um2
+over the check's bound. Its tie cells took 18,246 um2, and 2,024 of them
+stood on SRAM pins, one for each constant input (bit masks, test-port
+inputs, delay selects; about 253 a macro): the first repair merges tie
+cells and then gives every load of a tie that serves many pins or much
+wire its own.
+
+Shared tie cells
+~~~~~~~~~~~~~~~~
+
+After the first repair, ``flow/sram_ties.tcl`` lets up to eight pins of
+one constant within 40 um along a macro's pin edge share the first pin's
+tie cell, and marks the kept ones ``dont_touch`` so that later repairs
+leave them. It kept 336 and removed 1,696, and the placed base held 51.5%.
+The derivative keeps one tie cell a pin (its placed utilization is 50.4%,
+within the check's bounds), and its layouts come out as before.
+
+Global routing then ended with one edge over:
+
+.. code-block:: text
+
+   global route overflow 1 after the first route, 1 edges over after repair
+   FAIL  global routing left an overflow
+
+The edge was a Metal4 gcell at (1,440, 540) to (1,447, 547) um, which
+straddles the east edge of the upper row's second macro at the mouth of
+the centre gap (capacity 7 tracks, 8 used), taken by nets from
+``ring_read`` and the status crossing turning into the gap. The router
+also named the mouths as its tightest areas in the earlier layouts: 101%
+of what detailed routing can fill at (1,411, 547) to (1,440, 576) um in
+release 1.5's first base, and 99% at the middle channel's mouth in this
+one. Soft blockages now keep the global placer's cells 30 um back from
+each mouth of both centre gaps (``flow/floorplan.tcl``); global placement
+left 5 cells in the north mouth, and legalization and repair later put
+72 there. Global routing then had no overflow, its tightest area at 98%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Placed utilization
+     - Global routing
+     - Base stage, slow setup / fast hold
+   * - First base of release 1.5 (ec33771)
+     - 52.03% (fails the bound of 52%)
+     - no overflow, tightest 101%
+     - sign-off +0.697 / +0.067 ns
+   * - Shared tie cells
+     - 51.5%
+     - 1 edge over (Metal4, centre gap mouth)
+     - not routed further
+   * - Shared tie cells, mouth blockages
+     - 51.5%
+     - no overflow, tightest 98%
+     - +0.809 / +0.041 ns; sign-off (``--only slack,electrical,clocks``) +0.783 / +0.040 ns
+
+Metal-only ECO on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fallback closed at once (+0.301 ns at the stage). The metal-only ECO
+started at -4.594 ns and its repair ended at -0.049 ns after ten rounds.
+Its worst path ran from ``channel_code[0]`` to ``valid_pairs[5]``, like
+the first base's second worst, but the base gates ahead of the change
+took 3.85 ns against 3.54 ns there: ``load_slew6224`` (a ``buf_1`` with
+six loads, 0.35 ns) and ``_2441_`` (a ``nand2_1`` with five loads, 0.57
+ns), which had 0.8 ns of slack before the change. The repair mended ECO
+stages alone. The next path, ``pair_index[3]`` to ``length_left[23]``,
+met a spare ``buf_4`` whose net also ran 400 um across the lower SRAM
+row to a gate of the channel band's spare logic (0.288 pF). The trials,
+each from the same routed ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair of the metal-only ECO, released design
+     - Stage after repair
+   * - T2: as on the first base
+     - -0.049 ns
+   * - T3: base stages of a late path mended too
+     - -0.071 ns (no spare of a larger drive lay near the base gates)
+   * - T4: T3, and each round that lost slack taken back
+     - -0.157 ns (the rounds took another course after the first undo; dropped)
+   * - T5: T3, and drive-1 gates with four loads or more buffered on short nets
+     - -0.014 ns
+   * - T6: T5, and far loads split off every ECO net at the start of each round
+     - -0.572 ns (44 splits used the spare buffers up)
+   * - T7: T5, and far loads split off only slow nets on late paths
+     - +0.220 ns (round 7; 9 splits)
+
+T7 is the released design's repair (``ECO_REPAIR_BASE``, set for
+the released design in ``eco/eco.mk``). The derivative's metal-only ECO
+is built without it, and its final DEF is byte for byte the one of the
+first sign-off. Sign-off's slack, electrical and clock checks on the
+three released revisions then passed: setup +0.783 / +0.215 / +0.431 ns
+and hold +0.040 / +0.052 / +0.040 ns for the base, the ECO and the
+fallback.
+
+Final DEF read back
+~~~~~~~~~~~~~~~~~~~
+
+The first sign-off of the new released base, in a fresh clone of
+37fa7c4, failed one check:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 1450 s
+           fail slow_1p08V_125C: 1 of 30460 loaded nets have no or partial parasitics (unrouted or open?): spare_channel_2_general_low_14
+   SIGNOFF FAIL titlis_lac (not signed off): 28 passed; failed: parasitics
+
+The net is a spare tie net of the channel band with seven loads. In
+sign-off's extraction its resistor network left one load
+(``spare_channel_2_general_10/A1``) apart from the tie cell and the six
+others, while the flow's own extraction in the routing session had joined
+it. Read back from the DEF and extracted with the kit's rules, as
+sign-off does, the net showed the same split, and no other net did. The
+router had written the net as 19 single segments and vias, among them a
+Metal2 stub to that pin that meets the Metal3 wire only at the stub's
+end; read back, it formed a tree of its own. The same net stood unchanged
+in the ECO revision and the fallback, so their runs were stopped. Routing
+the net again in the same session gave the same 19 paths in the same
+order. The final stage now reads each revision's DEF back, extracts it,
+lists each net with a pin apart and writes that net's paths in an order
+in which every path starts on the wiring before it; the shapes read back
+are the same 19 (compared segment by segment and via by via), and the
+three released DEFs differ from the earlier ones in that net's 32 lines
+alone. Read back again, no net of any revision of either design has a
+pin apart; the derivative's three DEFs are unchanged.
+
+A first attempt to run the parts of ``make signoff`` side by side in one
+clone stopped at once: each make process rewrote the same stamp draft
+(``inputs.sum.new``), and one's ``mv`` found the draft that another had
+already taken. Each process now writes its draft under a name of its own
+(37fa7c4; twenty makes on one stamp: 51 of 60 failed before, none after).
+The derivative's parts were then stopped to keep the machine's memory in
+hand, since its layouts were those of the first sign-off; they shared a
+process group with the released parts, which stopped too and were started
+again.
+
+Sign-off of release 1.5, at 3a9eda5
+-----------------------------------
+
+A fresh clone (built from an empty build folder at 674128f, whose layouts
+the later commits keep, and brought to 3a9eda5 for the final stage's read
+back) ran the released design's parts of ``make signoff`` as targets of
+their own, side by side, with ``SIGNOFF_ARGS=--record``:
+``signoff-base mutant-survivors released-defs`` on cores 0-4,
+``signoff-eco`` on 5-9 and ``signoff-eco-fallback eco-cases views-all``
+on 10-14.
+
+.. code-block:: text
+
+   signoff-base mutant-survivors released-defs       3 passed, 0 failed    37 min
+     SIGNOFF PASS titlis_lac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+     released-defs: base/6_final.def: OK, eco/6_final.def: OK, eco_fallback/6_final.def: OK
+   signoff-eco                                       1 passed, 0 failed   102 min
+     SIGNOFF PASS titlis_lac_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff-eco-fallback eco-cases views-all          3 passed, 0 failed   113 min
+     SIGNOFF PASS titlis_lac_eco_fallback: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every part passed: the own checks (routed utilization, skew and SRAM
+clock slew, TopMetal2, ``scan_en`` in shift), the scan shift through all
+eight chains of each revision, the four-state reset simulations, both ECO
+equivalence jobs (EQUIVALENT), the survivors' match (six survivors: five
+proved and mutant 4 listed), the ECO's own cases and the views, whose
+Liberty insertion delays the integration notes give. ``runs/signoff.csv``
+holds these runs' record of the released design and the first sign-off's
+of the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released: base / ECO / fallback
+   * - Power (mW)
+     - 22.55 / 22.60 / 22.56
+   * - Setup, slow, ``func`` (ns)
+     - +0.783 / +0.215 / +0.431
+   * - Setup, slow, ``shift`` (ns)
+     - +1.096 / +0.644 / +0.818
+   * - Hold, fast (ns)
+     - +0.040 / +0.052 / +0.040
+   * - Skew, slow, own check (ns)
+     - 0.201 / 0.201 / 0.201
+   * - Added, moved, removed, resized; nets rerouted
+     - - / 0, 0, 0, 0; 536 / 48, 2, 70, 10; 436
+   * - Routed utilization
+     - 52.8% (578,394 um2 of cells) / 52.8% / 52.8%
+   * - Static IR drop
+     - 0.057%
+
+Against the released design's first layouts of this release the base
+reads setup +0.783 ns (+0.697 ns) and 22.55 mW (22.80 mW); the causes of
+the power change were not studied.
+
+``signoff run --release``, each with its own ``--out``:
+
+.. code-block:: text
+
+   at 3a9eda5
+   SIGNOFF PASS titlis_lac: 30 passed; not applicable: frozen, rebuilt, levels, faults                (24 min)
+   SIGNOFF PASS titlis_lac_eco: 31 passed; not applicable: rebuilt, levels, faults                    (64 min)
+   SIGNOFF PASS titlis_lac_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults           (60 min)
+   at 37fa7c4
+   SIGNOFF PASS titlis_lac_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults        (15 min)
+   SIGNOFF PASS titlis_lac_compact_eco: 31 passed; not applicable: rebuilt, levels, faults            (61 min)
+   SIGNOFF PASS titlis_lac_compact_eco_fallback: 31 passed; not applicable: rebuilt, levels, faults   (61 min)
+
+The derivative's release runs ran in the same clone at 37fa7c4, whose
+derivative layouts, configurations and design files 3a9eda5 keeps (its
+three final DEFs read back with no pin apart and are byte for byte those
+of the first sign-off), and compared the derivative's record of the
+first sign-off in ``runs/signoff.csv``. At ec33771 the derivative's
+metal-only ECO revision's release run, in the first sign-off's clone,
+also passed (31 checks).
+
+CI (``.ci/run``, empty HOME) on a clean clone of 3a9eda5 ran its 14
+targets, the read-back cases among them, and passed all of them in 27
+minutes, beside the release runs. An earlier CI run, on a clean clone of
+37fa7c4 (before the read back), passed its 13 targets, the floorplan
+check among them.
 
 What was not run
 ----------------
 
-- The kit's extra DRC rules and the stricter antenna deck on the GDS of
-  this release.
-- Release runs of the released design and of the derivative's base, and
-  a finished release run of the derivative's metal-only ECO revision.
+- The kit's extra DRC rules on the GDS of this release: ``make drc-extra``
+  on the working build, whose three released DEFs equal the release's
+  digests, was stopped after 52 minutes, unfinished, to free memory for CI
+  and the release runs. Its stricter antenna deck had finished on the
+  three released GDS files (1,430 to 1,500 s each), and their marker
+  databases hold no item; the summary script did not run, and the
+  derivative's GDS were not checked.
+- Plain (non-release) sign-off runs of the derivative at 3a9eda5; its
+  release runs at 37fa7c4 stand for them, on the same layouts.
 - The released design's ECO bench build was not shortened (the STOP
   sweep's forked process makes it take 18 to 20 minutes).
-

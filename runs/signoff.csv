@@ -2,19 +2,19 @@ name,figure,value
 titlis_lac,bench_overrun_blocks,0
 titlis_lac,bench_stream_mbps,3300
 titlis_lac,bench_trigger_latency_cycles,4
-titlis_lac,cell_area_um2,589074
+titlis_lac,cell_area_um2,578394
 titlis_lac,core_area_um2,2.55341e+06
 titlis_lac,die_area_um2,2.63888e+06
 titlis_lac,excepted_endpoints,3252
 titlis_lac,exceptions,8
-titlis_lac,hold_slack_ns,0.067092
+titlis_lac,hold_slack_ns,0.040188
 titlis_lac,max_delays_ns,9
 titlis_lac,period_ns,7.272
-titlis_lac,power_mw,22.8009
-titlis_lac,setup_slack_ns,0.697205
+titlis_lac,power_mw,22.5488
+titlis_lac,setup_slack_ns,0.783362
 titlis_lac,synth_cells,21407
-titlis_lac,timed_endpoints,28579
-titlis_lac,wire_length_um,2.82019e+06
+titlis_lac,timed_endpoints,28585
+titlis_lac,wire_length_um,2.85863e+06
 titlis_lac_compact,bench_overrun_blocks,0
 titlis_lac_compact,bench_stream_mbps,3300
 titlis_lac_compact,bench_trigger_latency_cycles,4
@@ -66,32 +66,32 @@ titlis_lac_compact_eco_fallback,wire_length_um,1.60448e+06
 titlis_lac_eco,bench_overrun_blocks,0
 titlis_lac_eco,bench_stream_mbps,3300
 titlis_lac_eco,bench_trigger_latency_cycles,4
-titlis_lac_eco,cell_area_um2,589074
+titlis_lac_eco,cell_area_um2,578394
 titlis_lac_eco,core_area_um2,2.55341e+06
 titlis_lac_eco,die_area_um2,2.63888e+06
 titlis_lac_eco,excepted_endpoints,3252
 titlis_lac_eco,exceptions,8
-titlis_lac_eco,hold_slack_ns,0.065711
+titlis_lac_eco,hold_slack_ns,0.051897
 titlis_lac_eco,max_delays_ns,9
 titlis_lac_eco,period_ns,7.272
-titlis_lac_eco,power_mw,22.8501
-titlis_lac_eco,setup_slack_ns,0.273137
+titlis_lac_eco,power_mw,22.6014
+titlis_lac_eco,setup_slack_ns,0.215338
 titlis_lac_eco,synth_cells,21444
-titlis_lac_eco,timed_endpoints,28595
-titlis_lac_eco,wire_length_um,2.87939e+06
+titlis_lac_eco,timed_endpoints,28601
+titlis_lac_eco,wire_length_um,2.92332e+06
 titlis_lac_eco_fallback,bench_overrun_blocks,0
 titlis_lac_eco_fallback,bench_stream_mbps,3300
 titlis_lac_eco_fallback,bench_trigger_latency_cycles,4
-titlis_lac_eco_fallback,cell_area_um2,589029
+titlis_lac_eco_fallback,cell_area_um2,578257
 titlis_lac_eco_fallback,core_area_um2,2.55341e+06
 titlis_lac_eco_fallback,die_area_um2,2.63888e+06
 titlis_lac_eco_fallback,excepted_endpoints,3252
 titlis_lac_eco_fallback,exceptions,8
-titlis_lac_eco_fallback,hold_slack_ns,0.066594
+titlis_lac_eco_fallback,hold_slack_ns,0.039594
 titlis_lac_eco_fallback,max_delays_ns,9
 titlis_lac_eco_fallback,period_ns,7.272
-titlis_lac_eco_fallback,power_mw,22.8211
-titlis_lac_eco_fallback,setup_slack_ns,0.569497
+titlis_lac_eco_fallback,power_mw,22.5648
+titlis_lac_eco_fallback,setup_slack_ns,0.431148
 titlis_lac_eco_fallback,synth_cells,21444
-titlis_lac_eco_fallback,timed_endpoints,28595
-titlis_lac_eco_fallback,wire_length_um,2.83635e+06
+titlis_lac_eco_fallback,timed_endpoints,28601
+titlis_lac_eco_fallback,wire_length_um,2.87389e+06

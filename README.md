@@ -25,7 +25,7 @@ metal-only ECO revision and the ECO's all-layer fallback.
 
 ## Release 1.5
 
-Release 1.5 is commit ec33771, on which its sign-off runs ran; the commits after it change documents, comments in the ECO configurations, the pending list and the targets of `make signoff` and CI (the equivalence with release 1.1 out), and no layout or check of a sign-off run. It mends six faults that were seen at the ports of the RTL, which
+Release 1.5 is commit 3a9eda5, on which the released design's sign-off runs ran; the commits after it change documents and run records alone. It mends six faults that were seen at the ports of the RTL, which
 both designs share, and lays out every configuration of both designs again from the repaired
 RTL (`runs/release_1_5.rst`).
 
@@ -47,31 +47,38 @@ wire, the core east of the derivative's SRAMs is a band of its own that meets ev
 the metal-only repair splits a net that the change leaves over the fanout limit and may hand a
 weak buffer's function to a stronger spare. Sign-off's check against the RTL runs with
 `patience = 16` on the ECO configurations of both designs, because in a whole run it waits for
-cores behind the netlist simulations (the derivative's fallback needed 4,451 s); nothing is
-waived in `tb/pending`.
+cores behind the netlist simulations; nothing is waived in `tb/pending`, which is empty.
 
-A fresh clone of ec33771 with an empty build folder built both designs from synthesis, then ran
-`make signoff SIGNOFF_ARGS=--record CPUS=0-5` and `make signoff DESIGN=titlis_lac_compact
-SIGNOFF_ARGS=--record CPUS=6-13` side by side (161 and 116 minutes). Each metal-only ECO
-revision's part, `make signoff-eco` with output folders of its own, was started separately on the
-same cores while the fallbacks' sign-offs ran (83 and 98 minutes), and the same part inside each
-`make signoff` was stopped at its start, so each `make signoff` lists it as failed. All six
-configurations gave SIGNOFF PASS with the locked limits compared and the power goal met:
-`titlis_lac` 29 checks, `titlis_lac_eco_fallback` 30, `titlis_lac_eco` 30, `titlis_lac_compact`
-29, `titlis_lac_compact_eco_fallback` 30 and `titlis_lac_compact_eco` 30 (a `--record` run passes
-one check fewer than a plain run). The own checks, scan simulations, four-state simulations, the
-ECO equivalence jobs (EQUIVALENT for all four ECO configurations), the mutant survivors' match,
-the ECO's own cases and both designs' views passed, and the released design's three final DEFs
-equal `runs/release_1_5_defs.sha256`. In the released design's `make signoff` the equivalence
-with release 1.1's RTL ended inconclusive, as it must now that the function differs, which failed
-its base part; that job has been outside `make signoff` and CI since d379601. `runs/signoff.csv`
-is these runs' record. `signoff run --release` in the same clone passed on
-`titlis_lac_compact_eco_fallback` (31 checks, the record compared, 85 minutes); on
-`titlis_lac_compact_eco` it was stopped unfinished after 20 minutes (5 checks passed by then), when this release was recorded. The released design's configurations and the derivative's
-base had no release run in this release. CI (`.ci/run` with an empty HOME, clean clone of
-ec33771) failed 2 of 14 targets: the equivalence with release 1.1's RTL (above) and the
-floorplan check's placed utilization of the released base (52.0% against its bound of 52% before
-routing), which `tb/pending` lists.
+The released design was laid out a second time within the release. Its first layouts (commit
+ec33771) passed sign-off, but CI failed the floorplan check: the placed base held 52.03%
+against the check's bound of 52%. The SRAMs' constant inputs now share tie cells, up to eight
+pins within 40 um a tie (336 of 2,032 kept), so the base holds 51.5% placed and 52.8% routed.
+Soft blockages keep the global placer's cells back from the mouths of the centre gaps, where
+global routing then overflowed by one track. On the new base the metal-only repair also mends
+the base gates of a late path, buffers drive-1 gates with four loads or more, and splits far
+loads off slow nets (`ECO_REPAIR_BASE`, released design only). The final stage of every
+revision reads its DEF back and extracts it as sign-off does, and reorders the paths of any
+net that comes back with a pin apart (one spare tie net of the new base). The derivative's
+layouts are byte for byte those of the first sign-off.
+
+A fresh clone with an empty build folder built both designs from synthesis at 674128f; brought
+to 3a9eda5, its released final stages read their DEFs back, and the three final DEFs equal
+`runs/release_1_5_defs.sha256`. The released design's parts of `make signoff` then ran as
+targets of their own, side by side, with `SIGNOFF_ARGS=--record`: `signoff-base
+mutant-survivors released-defs` (cores 0-4, 37 minutes), `signoff-eco` (5-9, 102 minutes) and
+`signoff-eco-fallback eco-cases views-all` (10-14, 113 minutes). SIGNOFF PASS: `titlis_lac` 29 checks,
+`titlis_lac_eco` 30 and `titlis_lac_eco_fallback` 30 (a `--record` run passes one check fewer than
+a plain run). The own checks, scan simulations, four-state simulations, both ECO equivalence
+jobs (EQUIVALENT), the mutant survivors' match, the ECO's own cases, the views and the DEF
+comparison passed. `signoff run --release` in the same clone, each with its own output folder,
+passed on all six configurations: `titlis_lac` (30 checks), `titlis_lac_eco` (31) and
+`titlis_lac_eco_fallback` (31) at 3a9eda5, and `titlis_lac_compact` (30), `titlis_lac_compact_eco`
+(31) and `titlis_lac_compact_eco_fallback` (31) at 37fa7c4, whose derivative layouts,
+configurations and design files 3a9eda5 keeps; `titlis_lac_compact_eco` had also passed its
+release run at ec33771 (31 checks), in the first sign-off's clone. The derivative's figures below are those of the first sign-off (ec33771), in
+which its three configurations gave SIGNOFF PASS (29, 30 and 30 checks) on the same layouts.
+`runs/signoff.csv` holds the released design's record of these runs and the derivative's of the
+first sign-off. CI (`.ci/run` with an empty HOME, clean clone of 3a9eda5) passed all 14 targets in 27 minutes.
 
 `runs/release_1_5_defs.sha256` holds the released design's final DEFs of this release, which
 `make released-defs` compares. Release 1.3's digests stay in `runs/release_1_3_defs.sha256`, which
@@ -83,24 +90,25 @@ was left out of the build: the ECO revisions of both designs are rebuilt by the 
 ## Targets and results
 
 Timing is extracted, with 5% OCV and the specification's uncertainties, in both modes. The
-figures are those of the sign-off runs of release 1.5 named above.
+figures are those of the sign-off runs of release 1.5 named above: the released design's at 3a9eda5, the
+derivative's at ec33771 on the same layouts that 3a9eda5 builds.
 
 | Target | Specification | Released: base | Released: ECO (metal only) | Released: fallback | Derivative: base | Derivative: ECO (metal only) | Derivative: fallback |
 |---|---|---|---|---|---|---|---|
-| Workload power | at most 25.0 mW | 22.80 mW | 22.85 mW | 22.82 mW | 19.05 mW | 19.07 mW | 19.06 mW |
-| Setup, slow corner, `func` / `shift` | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.697 / +0.959 ns | +0.273 / +0.444 ns | +0.569 / +0.717 ns | +0.487 / +1.400 ns | +0.217 / +0.787 ns | +0.487 / +1.399 ns |
-| Hold, every corner (worst at fast) | 50 ps uncertainty | +0.067 ns | +0.066 ns | +0.067 ns | +0.094 ns | +0.096 ns | +0.097 ns |
+| Workload power | at most 25.0 mW | 22.55 mW | 22.60 mW | 22.56 mW | 19.05 mW | 19.07 mW | 19.06 mW |
+| Setup, slow corner, `func` / `shift` | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.783 / +1.096 ns | +0.215 / +0.644 ns | +0.431 / +0.818 ns | +0.487 / +1.400 ns | +0.217 / +0.787 ns | +0.487 / +1.399 ns |
+| Hold, every corner (worst at fast) | 50 ps uncertainty | +0.040 ns | +0.052 ns | +0.040 ns | +0.094 ns | +0.096 ns | +0.097 ns |
 | Modes | `func` and `shift` (25 MHz) | timed at slow, typical and fast | the same | the same | the same | the same | the same |
 | Port budgets | 2.9 ns samples, 3.6 ns PIPE and trigger out, 4.0 ns controller; scan ports and `scan_en` a fifth of the shift period | met (`sdc`, `slack`) | met | met | met | met | met |
-| `scan_en` in shift (own check) | timed against both shift clocks | setup +21.79 ns, hold +0.202 ns (fast) | setup +21.65 ns, hold +0.203 ns | setup +21.79 ns, hold +0.202 ns | setup +23.19 ns, hold +0.226 ns (fast) | setup +23.19 ns, hold +0.227 ns | setup +23.19 ns, hold +0.226 ns |
-| Utilization (own check) | 52% routed | 53.2% (589,074 um2 of cells) | 53.2% | 53.2% | 51.5% (535,700 um2) | 51.5% | 51.5% |
+| `scan_en` in shift (own check) | timed against both shift clocks | setup +20.64 ns, hold +0.168 ns (fast) | setup +20.68 ns, hold +0.169 ns | setup +20.64 ns, hold +0.168 ns | setup +23.19 ns, hold +0.226 ns (fast) | setup +23.19 ns, hold +0.227 ns | setup +23.19 ns, hold +0.226 ns |
+| Utilization (own check) | 52% routed | 52.8% (578,394 um2 of cells) | 52.8% | 52.8% | 51.5% (535,700 um2) | 51.5% | 51.5% |
 | Outline | about 3.5:1, frozen at RTL freeze; die at most 2,640,000 um2 (derivative: goal 2,430,000) | 3,009.12 x 876.96 um, 212 pins | the same | the same | 2,804.16 x 816.48 um, 212 pins | the same | the same |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; nothing on TopMetal2 | met; only Metal1 to Metal5 and Via1 to Via4 differ from the base | met | met | met; only Metal1 to Metal5 and Via1 to Via4 differ from the base | met |
-| Static IR drop | 3% per rail | 0.097% | 0.097% | 0.097% | 0.065% | 0.065% | 0.065% |
-| Clock skew and SRAM clock slew, slow (own check) | 0.3 ns skew, 0.2 ns SRAM clock slew | 0.223 ns, 0.125 ns | 0.229 ns, 0.126 ns | 0.223 ns, 0.126 ns | 0.234 ns, 0.134 ns | 0.233 ns, 0.134 ns | 0.234 ns, 0.134 ns |
+| Static IR drop | 3% per rail | 0.057% | 0.057% | 0.057% | 0.065% | 0.065% | 0.065% |
+| Clock skew and SRAM clock slew, slow (own check) | 0.3 ns skew, 0.2 ns SRAM clock slew | 0.201 ns, 0.128 ns | 0.201 ns, 0.128 ns | 0.201 ns, 0.128 ns | 0.234 ns, 0.134 ns | 0.233 ns, 0.134 ns | 0.234 ns, 0.134 ns |
 | Sustained stream | 3,300 Mb/s, no overrun | 3,300 Mb/s, 0 blocks lost | the same | the same | the same | the same | the same |
 | Trigger latency | at most 6 sample cycles | 4 | 4 | 4 | 4 | 4 | 4 |
-| ECO size: added, moved (removed, resized), nets rerouted | at most 150 added, 300 moved | - | 0, 0 (0, 0), 590 | 56, 5 (68, 16), 446 | - | 0, 0 (0, 0), 477 | 75, 0 (69, 0), 412 |
+| ECO size: added, moved (removed, resized), nets rerouted | at most 150 added, 300 moved | - | 0, 0 (0, 0), 536 | 48, 2 (70, 10), 436 | - | 0, 0 (0, 0), 477 | 75, 0 (69, 0), 412 |
 | Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,407 cells at six stages, and the pool | 21,444 cells | 21,444 cells | 20,997 cells at six stages, and the pool | 21,042 cells | 21,042 cells |
 | Scan (own check) | full scan | 4,999 flops in eight chains | the same chains | the same chains | 4,875 flops in eight chains | the same chains | the same chains |
 | Coverage, mutants (sign-off) | 90% lines and branches; 26 of 30 and 14 of 20 | 97.2% / 94.7%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 | 97.2% / 94.7%; 27 of 30, 18 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 |
@@ -109,15 +117,15 @@ Setup and hold at every corner, worst over both clocks, in ns:
 
 | Mode, corner | Released: base | Released: ECO | Released: fallback | Derivative: base | Derivative: ECO | Derivative: fallback |
 |---|---|---|---|---|---|---|
-| func, slow | setup +0.697, hold +0.226 | setup +0.273, hold +0.228 | setup +0.569, hold +0.227 | setup +0.487, hold +0.248 | setup +0.217, hold +0.272 | setup +0.487, hold +0.258 |
-| func, typ | setup +1.211, hold +0.140 | setup +1.208, hold +0.140 | setup +1.208, hold +0.140 | setup +1.552, hold +0.152 | setup +1.551, hold +0.164 | setup +1.551, hold +0.158 |
-| func, fast | setup +1.486, hold +0.067 | setup +1.484, hold +0.066 | setup +1.484, hold +0.067 | setup +1.709, hold +0.094 | setup +1.709, hold +0.096 | setup +1.709, hold +0.097 |
-| shift, slow | setup +0.959, hold +0.226 | setup +0.444, hold +0.228 | setup +0.717, hold +0.227 | setup +1.400, hold +0.248 | setup +0.787, hold +0.272 | setup +1.399, hold +0.258 |
-| shift, typ | setup +1.364, hold +0.140 | setup +1.364, hold +0.140 | setup +1.364, hold +0.140 | setup +1.638, hold +0.152 | setup +1.637, hold +0.164 | setup +1.637, hold +0.158 |
-| shift, fast | setup +1.593, hold +0.067 | setup +1.593, hold +0.066 | setup +1.593, hold +0.067 | setup +1.765, hold +0.094 | setup +1.765, hold +0.096 | setup +1.765, hold +0.097 |
+| func, slow | setup +0.783, hold +0.084 | setup +0.215, hold +0.080 | setup +0.431, hold +0.082 | setup +0.487, hold +0.248 | setup +0.217, hold +0.272 | setup +0.487, hold +0.258 |
+| func, typ | setup +1.240, hold +0.108 | setup +1.215, hold +0.161 | setup +1.238, hold +0.107 | setup +1.552, hold +0.152 | setup +1.551, hold +0.164 | setup +1.551, hold +0.158 |
+| func, fast | setup +1.488, hold +0.040 | setup +1.472, hold +0.052 | setup +1.487, hold +0.040 | setup +1.709, hold +0.094 | setup +1.709, hold +0.096 | setup +1.709, hold +0.097 |
+| shift, slow | setup +1.096, hold +0.084 | setup +0.644, hold +0.080 | setup +0.818, hold +0.082 | setup +1.400, hold +0.248 | setup +0.787, hold +0.272 | setup +1.399, hold +0.258 |
+| shift, typ | setup +1.431, hold +0.108 | setup +1.412, hold +0.161 | setup +1.430, hold +0.107 | setup +1.638, hold +0.152 | setup +1.637, hold +0.164 | setup +1.637, hold +0.158 |
+| shift, fast | setup +1.615, hold +0.040 | setup +1.601, hold +0.052 | setup +1.614, hold +0.040 | setup +1.765, hold +0.094 | setup +1.765, hold +0.096 | setup +1.765, hold +0.097 |
 
 The metal-only ECO revisions give up setup against their bases at the slow corner in `func`
-(the released design 0.42 ns, the derivative 0.27 ns). Their worst paths run through the change's select logic on spares and through the
+(the released design 0.57 ns, the derivative 0.27 ns). Their worst paths run through the change's select logic on spares and through the
 base gates whose loads it grew (`runs/release_1_5.rst`). The fallbacks, with added cells beside
 their loads, give up little.
 
@@ -135,23 +143,27 @@ Each release's figures, trials and fresh runs stand in its run record.
 
 ## Status
 
-Closed with one listed miss: release 1.5 repairs the six RTL faults, with a failing-then-passing
-test for each, and all six configurations of both designs are laid out again from the repaired
-RTL and signed off from a fresh clone with the locked limits compared. Both metal-only ECO
-revisions add and move no cell. Sign-off's check against the RTL is no longer waived: it passes
-on every configuration, with `patience = 16` on the four ECO configurations. The derivative's
-fallback passed its release run. Its metal-only ECO revision's release run was stopped unfinished, so that
-revision has no release verdict in this release. The listed miss is the floorplan check's placed utilization of
-the released base (52.0%, above its bound of 52% before routing by less than 0.05 points; routed
-53.2%), which stands in `tb/pending` and fails CI's `place-check`.
+Closed: release 1.5 repairs the six RTL faults, with a failing-then-passing test for each, and
+all six configurations of both designs are laid out again from the repaired RTL and signed off
+with the locked limits compared; the released design's three configurations at 3a9eda5 and the
+derivative's at ec33771 and 37fa7c4, on the same derivative layouts. The floorplan check passes on
+both designs' placements, CI passes, and `tb/pending` is empty. Both metal-only ECO revisions add
+and move no cell. Sign-off's check against the RTL is not waived: it passes on every
+configuration, with `patience = 16` on the four ECO configurations. All six configurations passed `signoff run --release`.
 
 Open points, each with its reason:
 
 - The metal-only ECO revisions close setup with a few tenths of a nanosecond in hand
-  (+0.273 ns on the released design, +0.217 ns on the derivative at slow in `func`). Their greedy rounds follow the base's routes and keep the
-  last round, not the best, so a small change of the base moves the result by tenths of a
-  nanosecond; a later change in metal alone must be judged by a whole trial run on the base it
-  meets.
+  (+0.215 ns on the released design, +0.217 ns on the derivative at slow in `func`). Their
+  greedy rounds follow the base's routes and keep the last round, not the best, so a small change
+  of the base moves the result by tenths of a nanosecond (the released design's second base
+  started the old repair at -0.049 ns); a later change in metal alone must be judged by a whole
+  trial run on the base it meets.
+- The released design's metal-only repair (`ECO_REPAIR_BASE`) also mends base gates, buffers
+  loaded drive-1 gates and splits far loads; the derivative's metal-only revision is built
+  without it, and its layouts are those of the first sign-off of this release. The derivative
+  keeps one tie cell for each SRAM constant pin, and its placements have no gap-mouth
+  blockages, since it has no centre gaps.
 - The ECO stage's bands are cut by height, with the core east of the SRAMs as a band of its own
   where the SRAMs end short of the core's east edge. The spare table (`scripts/spare_table.py`)
   still counts the pool by height alone.
@@ -159,9 +171,9 @@ Open points, each with its reason:
   in a whole run; its time there grows with the number of builds ahead of it. The ECO
   configurations set `patience = 16`, and a run on fewer cores than the README's commands give
   may still need more.
-- Sign-off's extraction read one routed tie net of a north cluster as partial on a trial base
-  of release 1.3 (six pins a tie cell there avoided it). The cause was not found, so a later
-  layout can meet it again.
+- The final DEF's read back reorders the paths of a net that comes back with a pin apart; it
+  does not change the router, which may write such nets again in a later layout. A net whose
+  paths touch each other only inside a segment, not at a point, would stop the stage.
 - The equivalence job does not prove the spare map: a map with two registers traded ends as
   inconclusive after the checker's time budget, with a traded flop named as suspect
   (`make eco-spare-map-cases`). Sign-off's check against the RTL pairs the registers itself.
@@ -198,7 +210,7 @@ Open points, each with its reason:
   netlist simulations do not run it, because it watches the capture control from its own top.
 - Density is not checked on the block: both designs are delivered without fill, and the chip's
   fill step and density check judge it on the filled chip (`doc/integration.rst`, Metal fill
-  and density). The kit's extra DRC rules and the stricter antenna deck (`make drc-extra`, outside `make signoff` and CI) were not run on the GDS of release 1.5; they found no marker on release 1.4.1's derivative and on release 1.3's released base and ECO revision.
+  and density). The kit's extra DRC rules (`make drc-extra`, outside `make signoff` and CI) did not finish on the GDS of release 1.5: the run was stopped after 52 minutes to free memory. Its stricter antenna deck finished on the released design's three GDS files with no marker; the derivative's were not checked. Both decks found no marker on release 1.4.1's derivative and on release 1.3's released base and ECO revision.
 - The static IR drop assumes the chip's TopMetal2 straps at the pitch and offsets that
   `doc/integration.rst` states.
 - A gap of 2^24 cycles in `sample_valid`, and a whole block at the largest decimation ratio,
@@ -215,8 +227,8 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the gate-copy, spare-mapping and STOP-sweep cases, the cases of the extra-DRC summary and of the survivor match, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation; then the same for the compact derivative (`make ci-compact`), with the ring case of review row C3 |
-| `make gds` | the base revision from synthesis to GDS, each stage redone when its inputs' content changes |
+| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the gate-copy, spare-mapping and STOP-sweep cases, the cases of the extra-DRC summary, of the survivor match and of the final DEF's read back, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation; then the same for the compact derivative (`make ci-compact`), with the ring case of review row C3 |
+| `make gds` | the base revision from synthesis to GDS, each stage redone when its inputs' content changes; the final DEF is read back and extracted, and a net with a pin apart has its paths reordered |
 | `make eco-gds` | the ECO revision in metal alone: the patches of `eco/` applied to a copy, its synthesis, the timed mapping of the change onto spare types, and the ECO stage on the base revision's final layout; `ECO_VARIANT=fallback` builds the all-layer fallback |
 | `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the survivors of the base run's mutant draw against the proofs, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); for the released design also the comparison of its final DEFs with release 1.5's; `DESIGN=titlis_lac_compact` for the derivative |
 | `make released-defs` | the released design's base, ECO and fallback rebuilt and their final DEFs compared with release 1.5's digests |
