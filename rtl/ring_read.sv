@@ -103,9 +103,14 @@ module ring_read (
   end
 
   // START RECORD RECEIVER
+  // The toggle passes one delay flop beyond the synchronizer, so that a
+  // toggle cleared by a sample reset arrives no earlier than the sample
+  // reset indication, even when the indication's capture flop takes the
+  // reset one edge later than this synchronizer takes the cleared toggle.
+  // A toggle that arrives before the indication is a record sent before
+  // the reset, and is taken.
   logic start_sync;
   logic start_delay;
-  logic start_late;
   logic start_now;
 
   sync_bit u_start_sync (
@@ -115,17 +120,15 @@ module ring_read (
     .q     (start_sync)
   );
 
-  assign start_now = (start_late != start_ack_toggle) & ~sample_reset_seen;
+  assign start_now = (start_delay != start_ack_toggle) & ~sample_reset_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay      <= 1'b0;
-      start_late       <= 1'b0;
       start_ack_toggle <= 1'b0;
     end else begin
       start_delay      <= start_sync;
-      start_late       <= start_delay;
-      start_ack_toggle <= start_late;
+      start_ack_toggle <= start_delay;
     end
   end
 

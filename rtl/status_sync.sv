@@ -70,12 +70,13 @@ module status_sync (
   // LINK SIDE
   // A final record waits here until bulk_in takes it, and its acknowledge
   // returns only then, so the sample side sees the capture closed before
-  // it can arm again. The request passes two extra flops so that the sample
-  // reset indication always arrives before a toggle that the reset itself
-  // cleared.
+  // it can arm again. The request passes one delay flop beyond the
+  // synchronizer, so that a toggle cleared by a sample reset arrives no
+  // earlier than the sample reset indication, even when the indication's
+  // capture flop takes the reset one edge later than this synchronizer
+  // takes the cleared toggle.
   logic        request_sync;
   logic        request_delay;
-  logic        request_late;
   logic        capture;
   logic        record_final;
   logic        waiting;
@@ -94,13 +95,12 @@ module status_sync (
     .q     (request_sync)
   );
 
-  assign capture      = (request_late != acknowledge) & ~sample_reset_seen & ~waiting;
+  assign capture      = (request_delay != acknowledge) & ~sample_reset_seen & ~waiting;
   assign record_final = ~hold[7] & (hold[2:0] != 3'd0);
 
   always_ff @(posedge pipe_clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
       request_delay <= 1'b0;
-      request_late  <= 1'b0;
       acknowledge   <= 1'b0;
       waiting       <= 1'b0;
       reset_hit     <= 1'b0;
@@ -109,9 +109,8 @@ module status_sync (
       rejected      <= 1'b0;
     end else begin
       request_delay <= request_sync;
-      request_late  <= request_delay;
       if ((capture && !record_final) || (waiting && status_taken) || sample_reset_seen) begin
-        acknowledge <= request_late;
+        acknowledge <= request_delay;
       end
       if (status_taken) begin
         waiting     <= 1'b0;
