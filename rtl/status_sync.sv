@@ -8,6 +8,7 @@ module status_sync (
   input  logic         pipe_reset_seen,
   input  logic         sample_reset_seen,
   input  logic         status_update,
+  input  logic         capture_start,
   input  logic [71:0]  status_fields,
   output logic         status_idle,
   input  logic [3:0]   write_pointer,
@@ -23,6 +24,10 @@ module status_sync (
 
   // SAMPLE SIDE
   // Updates that arrive while one is in flight are merged into the next.
+  // The ARM's update, made with capture_start, leaves in the cycle in which
+  // it is made, a cycle before pending could send it: it is the link side's
+  // only sign of the capture, and a sample reset soon after the ARM finds
+  // it crossed the sooner. Nothing is pending or in flight at an ARM.
   logic        pending;
   logic        request;
   logic        acknowledge_sync;
@@ -32,7 +37,7 @@ module status_sync (
   logic        hold_clk;
 
   assign in_flight   = (request != acknowledge_sync);
-  assign send        = pending & ~in_flight & ~pipe_reset_seen;
+  assign send        = (pending | capture_start) & ~in_flight & ~pipe_reset_seen;
   assign status_idle = ~pending & ~in_flight & ~status_update;
 
   sync_bit u_acknowledge_sync (
@@ -47,7 +52,7 @@ module status_sync (
       pending <= 1'b0;
       request <= 1'b0;
     end else begin
-      pending <= status_update | (pending & ~send);
+      pending <= (status_update & ~(capture_start & send)) | (pending & ~send);
       if (pipe_reset_seen) begin
         request <= 1'b0;
       end else if (send) begin

@@ -365,6 +365,7 @@ module titlis_lac #(
     .pipe_reset_seen   (pipe_reset_seen),
     .sample_reset_seen (sample_reset_seen),
     .status_update     (status_update),
+    .capture_start     (capture_start),
     .status_fields     (status_fields),
     .status_idle       (status_idle),
     .write_pointer     (write_pointer),
