@@ -1031,7 +1031,13 @@ register, buffer or packet.
        with end reason RESET is sent.
    * - ``sample_rst_n`` while ARMED
      - The capture ends. The status packet reports RESET with TRIGGERED
-       clear and a block count of 0.
+       clear and a block count of 0. Measured from the end of the
+       ``sample_clk`` cycle in which the ARM acted, the status packet is
+       sent when ``sample_rst_n`` falls 40 ns or more later, and not when it
+       falls less than 5 ns later, when the ARM leaves no trace. In between
+       it may come or not, and once ``trig_out`` has risen it comes unless
+       a synchronizer goes metastable (specification, Reset of the sample
+       domain alone).
    * - ``pipe_rst_n`` in mid-burst, or before the host has acknowledged
        the status packet
      - A packet being sent is cut and the link goes down, and the ring
@@ -1067,7 +1073,7 @@ register, buffer or packet.
        RESET, valid samples 0 and the count of the blocks sent. Measured
        from the end of the ``sample_clk`` cycle in which the first dropped
        block opened, OVERRUN is clear when ``sample_rst_n`` falls less than
-       20 ns later and set when it falls 60 ns or more later. In between it
+       10 ns later and set when it falls 50 ns or more later. In between it
        may read either way, because the update that carries it may not
        have crossed. The lost-block count is discarded.
    * - ECO revision: ``pipe_rst_n`` while blocks are being dropped

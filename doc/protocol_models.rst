@@ -257,8 +257,8 @@ Bulk-IN:
 - A sample reset clears the start record's toggle. Its two-flop
   synchronizer can pass the change to the link before the partner reset
   indication, and the link then takes a record that was never sent. Rumur
-  found this in 6 steps. The record and status toggles are therefore two
-  flops behind the indication, like the write pointer. The link takes their
+  found this in 6 steps. The record and status toggles are therefore one
+  flop behind the indication, the write pointer two. The link takes their
   cleared values as its own acknowledges while the indication is high.
 - The sample domain ignores both acknowledge toggles after its reset until
   it sees all_acked high, because until then they still carry the link's

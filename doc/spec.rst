@@ -276,14 +276,19 @@ use in running logic. On the link side this indication is
 ``sample_reset_seen``.
 
 A reset clears the pointer and request toggles that its domain drives into
-a crossing. Each of them (the write pointer, the start and status record
-toggles, and the configuration request toggle) therefore passes two more
-flops in the receiving domain than the partner-reset indication. The
-receiving logic then knows of the reset before a cleared toggle could look
-like a new request, and the link side freezes its copy of the write
+a crossing. The write pointer and the configuration request toggle
+therefore pass two more flops in the receiving domain than the
+partner-reset indication, and the start and status record toggles one
+more. One is what the order needs: a cleared toggle still arrives no
+earlier than the indication when the indication's capture flop takes the
+reset one edge after the toggle's synchronizer takes the cleared value.
+The receiving logic then knows of the reset before a cleared toggle could
+look like a new request, and the link side freezes its copy of the write
 pointer before a cleared pointer can arrive. While the indication is high
 the receiving side copies the cleared toggles into its own acknowledges
-and ignores them.
+and ignores them. A record whose toggle the link side's synchronizer has
+taken at two edges before it takes the reset arrives before the
+indication and is taken.
 
 After a sample reset the sample side ignores its acknowledge synchronizers
 until it sees ``all_acked`` high, because until then they may still carry
@@ -319,8 +324,21 @@ the first dropped block), sets end reason RESET,
 and adds the block count and first time stamp that it keeps itself. So
 TRIGGERED and the trigger time stamp are as last received, and the valid
 samples are 0. A sample reset before the trigger ends the capture the same
-way with TRIGGERED clear, because every capture, whatever ends it, closes
-with a status packet.
+way with TRIGGERED clear, because every capture that the link side knows
+of, whatever ends it, closes with a status packet.
+
+The link side knows of a capture from the status record sent at its ARM.
+That record leaves one sample cycle after the edge that ends the cycle in
+which the ARM acts, a cycle sooner than other updates, and crosses as
+derived for the OVERRUN update in section Status update after the first
+drop. Measured from that edge, a sample reset that falls 40 ns or more
+later always finds the record taken and ends the capture with a status
+packet. One that falls within 5 ns clears the record before it leaves: the
+ARM then leaves no trace, and no status packet is sent. In between the
+outcome depends on the phase of ``pipe_clk`` and on whether a synchronizer
+goes metastable. Without metastability the record is taken whenever the
+reset falls 24 ns or more after the edge, so always once ``trig_out`` has
+risen, which is four sample cycles (29 ns) after the edge at the earliest.
 
 Reset of the link domain alone
 ------------------------------
@@ -350,7 +368,8 @@ round up to the slower clock, so the figure holds in both directions.
 
 - The pointer and toggles that the reset clears reach the receiving logic
   through four flops, two of synchronizer and two of delay, so they arrive
-  four cycles after the pin falls.
+  four cycles after the pin falls; the start and status record toggles
+  pass one delay flop and arrive a cycle earlier.
 - The partner indication rises two cycles after the pin falls. The capture
   flop clears at the first edge after the pin rises, and the indication
   falls two cycles later, so a pin held low for ``L`` cycles keeps the
@@ -393,14 +412,14 @@ Crossings
      - Two-flop synchronizer
    * - Start record (start slot, kept blocks) and its toggle
      - sample to link
-     - Toggle through a two-flop synchronizer and two delay flops, record
+     - Toggle through a two-flop synchronizer and one delay flop, record
        qualified by it
    * - Start record acknowledge toggle
      - link to sample
      - Two-flop synchronizer
    * - Status record and its update toggle
      - sample to link
-     - Toggle through a two-flop synchronizer and two delay flops, record
+     - Toggle through a two-flop synchronizer and one delay flop, record
        qualified by it and held until acknowledged
    * - Status record acknowledge toggle (for a final record, after the
        host's ACK of the status packet)
@@ -1569,22 +1588,21 @@ block opens. The sample cycle is 7.27 ns and the link cycle 8 ns.
   ``pipe_clk`` edge ``L1``, or one link cycle later if it goes
   metastable. ``L1`` therefore lies between ``t0`` + 14.5 ns and
   ``t0`` + 30.5 ns.
-- The toggle then passes the second synchronizer flop and the two delay
-  flops, at ``L1`` + 8, + 16 and + 24 ns, and the record is copied at
-  ``L1`` + 32 ns, provided that ``sample_reset_seen`` is still low in the
-  cycle before.
+- The toggle then passes the second synchronizer flop and the delay flop,
+  at ``L1`` + 8 and + 16 ns, and the record is copied at ``L1`` + 24 ns,
+  provided that ``sample_reset_seen`` is still low in the cycle before.
 - The sample reset pin sets the link side's capture flop at once. The
   indication ``sample_reset_seen`` rises two link edges later, or three if
   the first of them goes metastable. The copy is made only if the first
-  edge that can take the reset is at ``L1`` + 24 ns or later.
+  edge that can take the reset is at ``L1`` + 16 ns or later, or at
+  ``L1`` + 8 ns if that edge goes metastable.
 - The copy is therefore always made when the reset pin falls after
-  ``L1`` + 16 ns, which is ``t0`` + 46.5 ns at the latest. It is never made
-  when the pin falls before ``L1`` + 8 ns, which is ``t0`` + 22.5 ns at the
-  earliest.
+  ``L1`` + 8 ns, which is ``t0`` + 38.5 ns at the latest. It is never made
+  when the pin falls before the toggle flips, at ``t0`` + 14.5 ns.
 
 The reset itself clears only the sample side's request, never the link
 side's copy of the record, so a copy once made is kept. We round the two
-bounds to 20 ns and 60 ns, which leaves 2.5 ns and 13.5 ns for clock
+bounds to 10 ns and 50 ns, which leaves 4.5 ns and 11.5 ns for clock
 insertion, clock-to-output and reset-pin delays. *Titlis-LAC interface*,
 section Requests that meet, states them. No other update can be in flight
 at the first drop, because the first droppable block opens at least three

@@ -412,8 +412,9 @@ begin
   end;
 end;
 
--- The cleared pointer and toggles are two flops behind the indication, so
--- the link has frozen its copy before a cleared value can arrive. The
+-- The cleared pointer is two flops and the cleared toggles one flop behind
+-- the indication, so the link has frozen its copy before a cleared value
+-- can arrive. The
 -- pointer is also cleared when a capture returns to idle, and the link
 -- ignores it while no capture is open.
 rule "write pointer crosses"
