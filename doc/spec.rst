@@ -735,9 +735,12 @@ worst case, the trigger at a block end, so that right after the trigger
 the ring holds the ``W`` kept blocks, the complete trigger block and a new
 block being filled. The writer first needs a released SRAM for block
 ``8 - W`` after the trigger, which it starts ``(7 - W) x 2.44 us`` after the
-trigger. The first release comes one packet time and one ACK delay after
-the host's first request, so the request must arrive within
-``(7 - W) x 2.44 - 2.16 - 1.0`` us of the trigger. The backlog of ``W``
+trigger. The first release reaches the writer after the block's answer
+to the host's first request (0.24 us from the request's arrival to the
+start of its first DPH), one packet time, one ACK delay and the way of the
+host's ACK through the link side and the crossing to the writer (0.16 us),
+so the request must arrive within
+``(7 - W) x 2.44 - 0.24 - 2.16 - 1.0 - 0.16`` us of the trigger. The backlog of ``W``
 blocks drains at the 13% margin, one block every 18.6 us, and during that
 time the stall budget rises back to 9.8 us.
 
@@ -751,23 +754,23 @@ time the stall budget rises back to 9.8 us.
      - Back to the steady 9.8 us after
    * - 0
      - 2
-     - 13.9 us
+     - 13.5 us
      - at once
    * - 1
      - 3
-     - 11.5 us
+     - 11.0 us
      - 18.6 us
    * - 2
      - 4
-     - 9.1 us
+     - 8.6 us
      - 37 us
    * - 3
      - 5
-     - 6.6 us
+     - 6.2 us
      - 56 us
    * - 4
      - 6
-     - 4.2 us
+     - 3.7 us
      - 74 us
 
 The workload run uses a window of four with the trigger at a block end,
