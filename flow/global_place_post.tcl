@@ -13,5 +13,16 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# VALID SAMPLE COUNT KIT
+# The metal-only ECO ends its change to the valid sample count on NAND2 gates beside those
+# registers, more of them than the write clusters' kit holds there, so the released design adds
+# a cluster of NAND2 gates at the registers' mean place. The derivative sets its own clusters
+# before it sources this file, and keeps them.
+if {![info exists ::spare_extra_clusters]} {
+    set ::spare_extra_clusters {
+        {valid_nand {u_capture_ctrl.valid_pairs*} {sg13g2_nand2_1 4 sg13g2_nand2_2 2} 0}
+    }
+}
+
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
