@@ -338,7 +338,8 @@ proc slow_nets {path_end} {
         if {$net eq "NULL" || !($::repair_base || [eco_net $net])} continue
         set stage [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] \
             - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
-        lappend found [list $net $stage]
+        set load [sta::sta_to_db_pin [get_property [lindex $points [expr {$i + 1}]] pin]]
+        lappend found [list $net $stage $load]
     }
     lsort -real -decreasing -index 1 $found
 }
@@ -391,10 +392,12 @@ proc split_net {net} {
 # FAR LOADS
 # With ECO_REPAIR_BASE set to 1, a slow net with loads beside its driver and others more than
 # far_reach um away, across a row of SRAMs or along a band, hands the far loads to a free
-# spare buffer beside the driver, so that the near loads no longer wait on the long wire.
+# spare buffer beside the driver, so that the near loads no longer wait on the long wire. It
+# does so only when the late path's own load is one of the near loads: a late path through a
+# far load would gain a stage.
 set far_reach [expr {150 * $units}]
 set near_reach [expr {60 * $units}]
-proc isolate_far {net} {
+proc isolate_far {net path_load} {
     set driver ""
     set near {}
     set far {}
@@ -412,7 +415,7 @@ proc isolate_far {net} {
             lappend near $iterm
         }
     }
-    if {![llength $far] || ![llength $near]} { return 0 }
+    if {![llength $far] || ![llength $near] || $path_load ni $near} { return 0 }
     set buffer [take_spare $::repair_buffers $place]
     if {$buffer eq ""} { return 0 }
     if {[distance [centre $buffer] $place] > $::buffer_reach} {
@@ -463,7 +466,8 @@ for {set round 1} {$round <= 10} {incr round} {
             if {[dict exists $done [$net getName]]} break
             if {[lindex $entry 1] < $stage_floor} break
             dict set done [$net getName] 1
-            if {($repair_base && [isolate_far $net]) || [swap_driver $net] || [buffer_net $net]} break
+            if {($repair_base && [isolate_far $net [lindex $entry 2]]) || [swap_driver $net]
+                || [buffer_net $net]} break
         }
     }
     set ends [find_timing_paths -path_delay min -corner fast -group_path_count 400 \
