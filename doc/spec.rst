@@ -1228,6 +1228,10 @@ built. It finds its places by query and names no coordinate.
   ``u_ring_write.g_bus*.bus_data*`` (four) and
   ``u_ring_write.commit_pointer*`` (one). A group with several clusters is
   split along the long axis into equal parts.
+- The released design adds a cluster of four ``nand2_1`` and two
+  ``nand2_2`` at the mean place of ``u_capture_ctrl.valid_pairs*``,
+  where the change ends its valid sample count on more NAND2 gates than
+  the write clusters hold (``flow/global_place_post.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -1362,7 +1366,8 @@ them. On the released design (``ECO_REPAIR_BASE``) the rounds also mend the
 base revision's gates and nets on such a path, a drive-1 gate with four
 loads or more gets a spare buffer on a shorter net too, and a slow net with
 loads within 60 um of its driver and others more than 150 um away hands
-the far ones to a spare buffer beside the driver. The derivative's
+the far ones to a spare buffer beside the driver, when the late path's own
+load is one of the near ones. The derivative's
 metal-only revision is built without these. The changed nets are routed
 again after each round, and fast hold is read again on the new wires. In
 the fallback repair may add and size cells, as in release 1.2.
