@@ -1286,7 +1286,9 @@ clock.
 
 On release 1.3's base layout the pool holds 810 gates, 51 flops and 278
 tie cells in 33 clusters, about 13,200 um2 with the tie cells or 0.52% of
-the core. The routed
+the core; on release 1.6's released base, with the NAND2 cluster, 816
+gates, 51 flops and 280 tie cells in 34 clusters (11,258 um2 as the
+floorplan step counts it). The routed
 utilization check allows 54%, about 39,000 um2 above release 1.2's
 layout.
 
