@@ -92,6 +92,9 @@ ECO_FLOW_VARIANT = eco_fallback
 ECO_SPARES = first
 ECO_APPLIED_EDITS = $(ECO_EDITS)
 ECO_TIMING = eco/timing.tcl
+# On the released design the fallback's repair first hands the change's far gates on a base net
+# to a buffer beside its driver (timing.tcl).
+ECO_REPAIR_BASE = $(if $(filter titlis_lac,$(DESIGN)),1)
 ECO_CONFIG = signoff/$(ECO_TOP)_fallback.toml
 endif
 ECO_SPARE_REACH = 60

@@ -63,6 +63,66 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 remove_fillers
 global_route -start_incremental
+
+# FAR LOADS
+# The change's gates stand beside the registers that their logic ends at, so a gate that reads
+# a base net from another band hangs a long wire on it. On the released design (ECO_REPAIR_BASE)
+# a base net with such gates more than 150 um from its driver and other loads within 60 um of it
+# hands the far gates to a new buffer beside the driver, as the metal-only repair does, so that
+# the base paths through the near loads do not wait on the long wire.
+proc far_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+if {[info exists ::env(ECO_REPAIR_BASE)] && $::env(ECO_REPAIR_BASE) eq "1"} {
+    set units [$block getDbUnitsPerMicron]
+    set change [dict create]
+    set listing [open $::env(RESULTS_DIR)/eco_cells.txt]
+    foreach name [split [string trim [read $listing]] \n] { dict set change $name 1 }
+    close $listing
+    set far_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set far_count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [dict exists $change [[$driver getInst] getName]]} continue
+        lassign [far_centre [$driver getInst]] x y
+        set near 0
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [far_centre [$iterm getInst]] load_x load_y
+            set gap [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {[dict exists $change [[$iterm getInst] getName]] && $gap > 150 * $units} {
+                lappend far $iterm
+            } elseif {$gap <= 60 * $units} {
+                incr near
+            }
+        }
+        if {!$near || ![llength $far]} continue
+        incr far_count
+        set buffer [odb::dbInst_create $block $far_master eco_far_$far_count]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set far_net [odb::dbNet_create $block eco_far_net_$far_count]
+        foreach load $far {
+            set inst [$load getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $load disconnect
+            $load connect $far_net
+            $inst setDoNotTouch $kept
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $far_net
+        puts "ECO: [llength $far] far gates of the change on [$net getName] behind eco_far_$far_count"
+    }
+    puts "ECO: $far_count base nets hand far gates of the change to a buffer"
+}
+
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_cell_moves -skip_placing_again
 
