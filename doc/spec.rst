@@ -1372,7 +1372,10 @@ the far ones to a spare buffer beside the driver, when the late path's own
 load is one of the near ones. The derivative's
 metal-only revision is built without these. The changed nets are routed
 again after each round, and fast hold is read again on the new wires. In
-the fallback repair may add and size cells, as in release 1.2.
+the fallback repair may add and size cells, as in release 1.2. On the
+released design the fallback first hands the change's gates that stand
+more than 150 um from the driver of a base net, when other loads stand
+within 60 um of it, to a new buffer beside the driver.
 
 Layers and checks
 -----------------
