@@ -355,8 +355,8 @@ signoff-base: $(FINAL_GDS)
 
 # RELEASED LAYOUTS
 # The released design's base and ECO final DEFs, rebuilt from the working tree, must equal
-# release 1.5's, whose digests stand in runs/release_1_5_defs.sha256.
-RELEASED_DEFS = runs/release_1_5_defs.sha256
+# release 1.6's, whose digests stand in runs/release_1_6_defs.sha256.
+RELEASED_DEFS = runs/release_1_6_defs.sha256
 RELEASED_RESULTS = $(PLACE_DIR)/results/ihp-sg13g2/$(TOP)
 .PHONY: released-defs
 released-defs:
