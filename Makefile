@@ -685,5 +685,32 @@ xsim: $(SYNTH_NETLIST)
 	python3 scripts/xsim.py --design $(DESIGN_FILE) --netlist synth=$(SYNTH_NETLIST) \
 		$(addprefix --model ,$(CELL_MODELS)) --simulator "$(PIN) $(SIMULATE)" --out $(OWNSIM_DIR)/xsim
 
+# PROBES
+# Outside CI and make signoff: bench runs that measure rather than check, each a patch in
+# tests/probes/ on a copy of the bench (run record of release 1.6). probe-reset-sweep: sample
+# resets from 0.3 to 55.8 ns after the edge that ends the ARM's cycle, at eight phases of
+# pipe_clk, and whether the status packet comes; probe-first-request: the first request held to
+# a given time after the trigger at windows 4 and 0, every DPP acknowledged 1 us after its end;
+# probe-budget: the block's answer to a first request and an ACK's way to the writer, from six
+# of the bench's runs.
+PROBE_DIR = $(BUILD)/probes
+PROBE = python3 scripts/probe.py --design $(DESIGN_FILE) $(addprefix --model ,$(CELL_MODELS)) \
+	--simulator "$(PIN) $(SIMULATE)"
+PROBE_BUDGET_RUNS = workload pretrigger overrun stop channels trigger
+.PHONY: probe-reset-sweep probe-first-request probe-budget
+probe-reset-sweep:
+	$(PROBE) --patch tests/probes/sample_reset_sweep.patch --test reset_sweep --prefix PROBE \
+		--out $(PROBE_DIR)/reset-sweep
+probe-first-request:
+	$(PROBE) --patch tests/probes/first_request.patch --test first_request --prefix FIRST \
+		--out $(PROBE_DIR)/first-request
+probe-budget:
+	mkdir -p $(PROBE_DIR)
+	for test in $(PROBE_BUDGET_RUNS); do \
+		$(PROBE) --patch tests/probes/budget_log.patch --test $$test --prefix BUDGET \
+			--out $(PROBE_DIR)/budget-$$test > $(PROBE_DIR)/budget-$$test.txt || exit 1; \
+	done
+	python3 scripts/budget_figures.py $(addprefix $(PROBE_DIR)/budget-,$(addsuffix .txt,$(PROBE_BUDGET_RUNS)))
+
 # OVERRUN ECO
 include eco/eco.mk
