@@ -368,13 +368,13 @@ driver. Lines of that run:
    FAIL  tests/cases/handoff_not_standalone.sdc at fast: READBACK FAILED: Error 115: handoff_not_standalone.sdc
          line 6, library 'sg13g2_stdcell_slow_1p08V_125C' not found.
 
-Clock insertion of release 1.5
+Clock insertion of release 1.6
 ------------------------------
 
-Release 1.5 lays the base revision out again from the repaired RTL, which
+Release 1.6 lays the base revision out again from the repaired RTL, which
 moves its cells and trees. The chip's clock tree must balance against
 these figures, the first entries of the base revision's Liberty views of
-release 1.5 (``make views-all`` on a build whose final DEFs equal the
+release 1.6 (``make views-all`` on a build whose final DEFs equal the
 release's digests), at the smallest slew and load, in the same form as
 below:
 
@@ -386,14 +386,14 @@ below:
      - ``sample_clk`` insertion, min and max (ns)
      - ``pipe_clk`` insertion, min and max (ns)
    * - slow
-     - 1.091, 1.260
-     - 1.133, 1.320
+     - 1.028, 1.280
+     - 1.124, 1.360
    * - typ
-     - 0.676, 0.791
-     - 0.703, 0.830
+     - 0.639, 0.795
+     - 0.700, 0.837
    * - fast
-     - 0.448, 0.529
-     - 0.466, 0.554
+     - 0.428, 0.521
+     - 0.466, 0.555
 
 The figures in the section below are those of the earlier build that it
 names.
@@ -562,7 +562,7 @@ rules as in the released design (section Power).
 The derivative's trees are shorter than the released design's, since its
 core is narrower. The chip's clock tree must balance against these
 figures, the first entries of the derivative's base revision Liberty
-views of release 1.5, at the smallest slew and load:
+views of release 1.6, at the smallest slew and load:
 
 .. list-table::
    :header-rows: 1
@@ -572,14 +572,14 @@ views of release 1.5, at the smallest slew and load:
      - ``sample_clk`` insertion, min and max (ns)
      - ``pipe_clk`` insertion, min and max (ns)
    * - slow
-     - 0.980, 1.187
-     - 1.040, 1.293
+     - 0.987, 1.209
+     - 1.047, 1.234
    * - typ
-     - 0.616, 0.749
-     - 0.647, 0.800
+     - 0.614, 0.755
+     - 0.657, 0.772
    * - fast
-     - 0.414, 0.498
-     - 0.432, 0.521
+     - 0.412, 0.498
+     - 0.443, 0.517
 
 The ECO revision's views were compared with the base revision's abstract:
 same outline and 212 pins on the same layers and places, in the LEF and in
