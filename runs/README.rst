@@ -79,4 +79,18 @@ derivative 1.5, fresh      GDS, sign-off       1.321                0.487       
 release 1.5, fresh         GDS, sign-off       0.783                0.859              0.000     0.040      0         0         578,394          release_1_5.rst
 1.5 fallback, fresh        GDS, sign-off       0.431                0.859              0.000     0.040      not read  0         578,257          release_1_5.rst
 1.5 released ECO, fresh    GDS, sign-off       0.215                0.858              0.000     0.052      not read  0         578,394          release_1_5.rst
+1.6 released, first base   GDS                 0.834                not read           not read  0.060      not read  not read  not read         release_1_6.rst
+1.6 released ECO, U1       ECO stage           -0.623               not read           not read  0.060      not read  not run   not read         release_1_6.rst
+1.6 fallback, V1           ECO stage           0.204                not read           not read  0.060      not read  not run   not read         release_1_6.rst
+1.6 released, NAND2 pool   GDS                 0.760                not read           not read  0.066      not read  not read  not read         release_1_6.rst
+1.6 released ECO, U2       ECO stage           -0.236               not read           not read  0.055      not read  not run   not read         release_1_6.rst
+1.6 fallback, V2           ECO stage           -0.452               not read           not read  0.054      not read  not run   not read         release_1_6.rst
+1.6 released ECO, U3       ECO stage           0.108                not read           not read  0.055      not read  not run   not read         release_1_6.rst
+1.6 fallback, V3           ECO stage           0.232                not read           not read  0.054      not read  not run   not read         release_1_6.rst
+release 1.6, fresh         GDS, sign-off       0.831                not read           0.000     0.026      not read  0         576,348          release_1_6.rst
+1.6 fallback, fresh        GDS, sign-off       0.317                not read           0.000     0.027      not read  0         576,391          release_1_6.rst
+1.6 released ECO, fresh    GDS, sign-off       0.165                not read           0.000     0.028      not read  0         576,348          release_1_6.rst
+1.6 derivative, fresh      GDS, sign-off       0.420                not read           0.000     0.083      not read  0         551,432          release_1_6.rst
+1.6 derivative fallback    GDS, sign-off       0.420                not read           0.000     0.083      not read  0         551,510          release_1_6.rst
+1.6 derivative ECO         GDS, sign-off       0.276                not read           0.000     0.083      not read  0         551,432          release_1_6.rst
 =========================  ==================  ===================  =================  ========  =========  ========  ========  ===============  ========================

@@ -21,113 +21,106 @@ die 13% smaller; its function, ports, pin edges, modes, limits and power goal ar
 design's (`doc/spec.rst`, Compact derivative). Each design has the base revision, the
 metal-only ECO revision and the ECO's all-layer fallback.
 
-![Routed layout of the released design's base revision, release 1.5](runs/release_1_5_routed.png)
+![Routed layout of the released design's base revision, release 1.6](runs/release_1_6_routed.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 3a9eda5, on which the released design's sign-off runs ran; the commits after it change documents and run records alone. It mends six faults that were seen at the ports of the RTL, which
-both designs share, and lays out every configuration of both designs again from the repaired
-RTL (`runs/release_1_5.rst`).
+Release 1.6 is commit 23f87c6, on which the sign-off runs of both designs ran; the commits after it
+change documents and run records alone. It mends a fault seen at the ports of the RTL, which both
+designs share, corrects the first-request figures of the specification's pre-trigger table, and
+lays out every configuration of both designs again from the repaired RTL
+(`runs/release_1_6.rst`).
 
-- A LENGTH capture ends when block L, counted from the trigger block, has taken its last pair,
-  kept or dropped, so a capture whose front end stops after block L ends and sends its status.
-- A link reset after the sample side has ended a capture, before the host has acknowledged its
-  status packet, reports that capture with end reason RESET and a block count of 0 once the link
-  is up, and no ARM is taken before the host acknowledges it.
-- CREDIT_HP_TIMER runs while the block holds fewer than four credits.
-- Endpoint 0 keeps a 64-byte IN frame closed by an empty word, and an IN request decoded with the
-  last word of the controller's IN frame gets its ERDY after the NRDY.
-- `trig_out` rises only for a trigger that the capture takes while ARMED.
+- A sample reset that falls a few cycles after an ARM has acted, as early as the `sample_clk` edge
+  at which `trig_out` rises, ends the capture with a status packet, end reason RESET and a block
+  count of 0. The start and status records cross to the link side through one delay flop beyond
+  the synchronizer instead of two, and the ARM's status record leaves a cycle sooner. A reset
+  within 5 ns of the edge that ends the ARM's cycle still clears that record before it leaves,
+  and the ARM then leaves no trace (*Titlis-LAC specification*, Reset of the sample domain
+  alone). The ECO revision's bounds for OVERRUN after the first dropped block move to 10 ns and
+  50 ns.
+- The host's first request after a trigger is due within
+  (7 - W) x 2.44 - 0.24 - 2.16 - 1.0 - 0.16 us: 13.5, 11.0, 8.6, 6.2 and 3.7 us for windows 0 to
+  4 (*Titlis-LAC specification*, Ring and throughput budget). The design does not change for it.
 
-Each repair has a test in the testbench's existing runs that fails on the RTL before it and
-passes after it, on both revisions and on the derivative. The interface and the specification
-state the repaired rules and settle the points that a reader had to guess. The ECO stage needed
-three changes to close on the new bases: a buffer that the timed mapping puts in is taken as a
-wire, the core east of the derivative's SRAMs is a band of its own that meets every other, and
-the metal-only repair splits a net that the change leaves over the fanout limit and may hand a
-weak buffer's function to a stronger spare. Sign-off's check against the RTL runs with
-`patience = 16` on the ECO configurations of both designs, because in a whole run it waits for
-cores behind the netlist simulations; nothing is waived in `tb/pending`, which is empty.
+The repair's test is a new case of the testbench's resets run: it fails on the RTL of release 1.5
+and passes on the repaired RTL, in the base bench and in the ECO revision's (the simulator's
+resets run, one error before, none after); sign-off's bench passes it on all six configurations.
+Every existing test stays as it was. `make probe-reset-sweep`, `make probe-first-request` and `make probe-budget`
+measure the reset's window and the budget's terms (outside CI).
 
-The released design was laid out a second time within the release. Its first layouts (commit
-ec33771) passed sign-off, but CI failed the floorplan check: the placed base held 52.03%
-against the check's bound of 52%. The SRAMs' constant inputs now share tie cells, up to eight
-pins within 40 um a tie (336 of 2,032 kept), so the base holds 51.5% placed and 52.8% routed.
-Soft blockages keep the global placer's cells back from the mouths of the centre gaps, where
-global routing then overflowed by one track. On the new base the metal-only repair also mends
-the base gates of a late path, buffers drive-1 gates with four loads or more, and splits far
-loads off slow nets (`ECO_REPAIR_BASE`, released design only). The final stage of every
-revision reads its DEF back and extracts it as sign-off does, and reorders the paths of any
-net that comes back with a pin apart (one spare tie net of the new base). The derivative's
-layouts are byte for byte those of the first sign-off.
+On the released design's new base the metal-only ECO stage ended at -0.623 ns. A cluster of six
+NAND2 spares at the valid sample count's registers, where the change had used up the NAND2s, and
+a far-load split only where the late path runs through a near load close it at +0.108 ns at the
+stage. The fallback then ended at -0.452 ns; a base net's far gates of the change now hang behind
+a new buffer beside its driver, +0.232 ns. The derivative's clusters and stages are unchanged.
 
-A fresh clone with an empty build folder built both designs from synthesis at 674128f; brought
-to 3a9eda5, its released final stages read their DEFs back, and the three final DEFs equal
-`runs/release_1_5_defs.sha256`. The released design's parts of `make signoff` then ran as
-targets of their own, side by side, with `SIGNOFF_ARGS=--record`: `signoff-base
-mutant-survivors released-defs` (cores 0-4, 37 minutes), `signoff-eco` (5-9, 102 minutes) and
-`signoff-eco-fallback eco-cases views-all` (10-14, 113 minutes). SIGNOFF PASS: `titlis_lac` 29 checks,
-`titlis_lac_eco` 30 and `titlis_lac_eco_fallback` 30 (a `--record` run passes one check fewer than
-a plain run). The own checks, scan simulations, four-state simulations, both ECO equivalence
-jobs (EQUIVALENT), the mutant survivors' match, the ECO's own cases, the views and the DEF
-comparison passed. `signoff run --release` in the same clone, each with its own output folder,
-passed on all six configurations: `titlis_lac` (30 checks), `titlis_lac_eco` (31) and
-`titlis_lac_eco_fallback` (31) at 3a9eda5, and `titlis_lac_compact` (30), `titlis_lac_compact_eco`
-(31) and `titlis_lac_compact_eco_fallback` (31) at 37fa7c4, whose derivative layouts,
-configurations and design files 3a9eda5 keeps; `titlis_lac_compact_eco` had also passed its
-release run at ec33771 (31 checks), in the first sign-off's clone. The derivative's figures below are those of the first sign-off (ec33771), in
-which its three configurations gave SIGNOFF PASS (29, 30 and 30 checks) on the same layouts.
-`runs/signoff.csv` holds the released design's record of these runs and the derivative's of the
-first sign-off. CI (`.ci/run` with an empty HOME, clean clone of 3a9eda5) passed all 14 targets in 27 minutes.
+A fresh clone with an empty build folder built both designs from synthesis at e064773; its
+released final DEFs equal `runs/release_1_6_defs.sha256` and the derivative's equal the working
+build's byte for byte. Brought to 23f87c6 (bench and documents only), `make signoff` of both designs
+ran side by side with `SIGNOFF_ARGS=--record` (cores 0-6 and 7-13); their metal-only ECO parts ran
+apart as `make signoff-eco` with their own output folders, and each `make signoff` was stopped
+at the start of its own ECO part and its `eco-cases views-all` (and `released-defs`) run after.
+SIGNOFF PASS on all six configurations: `titlis_lac` 29 checks, `titlis_lac_eco` 30,
+`titlis_lac_eco_fallback` 30, `titlis_lac_compact` 29, `titlis_lac_compact_eco` 30,
+`titlis_lac_compact_eco_fallback` 30 (a `--record` run passes one check fewer than a plain run).
+The own checks, scan simulations, four-state simulations, the four ECO equivalence jobs
+(EQUIVALENT), the mutant survivors' match (6 each, 5 proved and mutant 4 listed), the ECO cases,
+the views of both revisions and the DEF comparison passed. `runs/signoff.csv` is these runs'
+record. `signoff run --release` was not run on release 1.6. CI (`.ci/run`, empty HOME, clean clone
+of 23f87c6) passed all 14 targets in 35 minutes.
 
-`runs/release_1_5_defs.sha256` holds the released design's final DEFs of this release, which
-`make released-defs` compares. Release 1.3's digests stay in `runs/release_1_3_defs.sha256`, which
-`make released-defs` at 84c2468 compares against. No ECO script or patch of the earlier layouts
-was left out of the build: the ECO revisions of both designs are rebuilt by the same stages.
+`runs/release_1_6_defs.sha256` holds the released design's final DEFs of this release, which
+`make released-defs` compares. Release 1.5's digests stay in `runs/release_1_5_defs.sha256`, which
+`make released-defs` at 652f52b compares against, and release 1.3's in
+`runs/release_1_3_defs.sha256` (84c2468). No ECO script or patch of the earlier layouts was left
+out of the build: the ECO revisions of both designs are rebuilt by the same stages.
 
-![Routed layout of the derivative's base revision, release 1.5](runs/compact_1_5_routed.png)
+![Routed layout of the derivative's base revision, release 1.6](runs/compact_1_6_routed.png)
 
 ## Targets and results
 
 Timing is extracted, with 5% OCV and the specification's uncertainties, in both modes. The
-figures are those of the sign-off runs of release 1.5 named above: the released design's at 3a9eda5, the
-derivative's at ec33771 on the same layouts that 3a9eda5 builds.
+figures are those of the sign-off runs of release 1.6 named above, at 23f87c6.
 
 | Target | Specification | Released: base | Released: ECO (metal only) | Released: fallback | Derivative: base | Derivative: ECO (metal only) | Derivative: fallback |
 |---|---|---|---|---|---|---|---|
-| Workload power | at most 25.0 mW | 22.55 mW | 22.60 mW | 22.56 mW | 19.05 mW | 19.07 mW | 19.06 mW |
-| Setup, slow corner, `func` / `shift` | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.783 / +1.096 ns | +0.215 / +0.644 ns | +0.431 / +0.818 ns | +0.487 / +1.400 ns | +0.217 / +0.787 ns | +0.487 / +1.399 ns |
-| Hold, every corner (worst at fast) | 50 ps uncertainty | +0.040 ns | +0.052 ns | +0.040 ns | +0.094 ns | +0.096 ns | +0.097 ns |
+| Workload power | at most 25.0 mW | 22.41 mW | 22.43 mW | 22.44 mW | 20.74 mW | 20.76 mW | 20.76 mW |
+| Setup, slow corner, `func` / `shift` | 7.272 ns (sample), 8.0 ns (link); uncertainty 0.22 / 0.24 ns | +0.831 / +1.170 ns | +0.165 / +0.825 ns | +0.317 / +0.580 ns | +0.420 / +0.810 ns | +0.276 / +0.276 ns | +0.420 / +0.812 ns |
+| Hold, every corner (worst at fast) | 50 ps uncertainty | +0.026 ns | +0.028 ns | +0.027 ns | +0.083 ns | +0.083 ns | +0.083 ns |
 | Modes | `func` and `shift` (25 MHz) | timed at slow, typical and fast | the same | the same | the same | the same | the same |
 | Port budgets | 2.9 ns samples, 3.6 ns PIPE and trigger out, 4.0 ns controller; scan ports and `scan_en` a fifth of the shift period | met (`sdc`, `slack`) | met | met | met | met | met |
-| `scan_en` in shift (own check) | timed against both shift clocks | setup +20.64 ns, hold +0.168 ns (fast) | setup +20.68 ns, hold +0.169 ns | setup +20.64 ns, hold +0.168 ns | setup +23.19 ns, hold +0.226 ns (fast) | setup +23.19 ns, hold +0.227 ns | setup +23.19 ns, hold +0.226 ns |
-| Utilization (own check) | 52% routed | 52.8% (578,394 um2 of cells) | 52.8% | 52.8% | 51.5% (535,700 um2) | 51.5% | 51.5% |
+| `scan_en` in shift (own check) | timed against both shift clocks | setup +21.00 ns, hold +0.026 ns (fast) | setup +21.00 ns, hold +0.028 ns | setup +20.98 ns, hold +0.027 ns | setup +20.87 ns, hold +0.168 ns (fast) | setup +20.87 ns, hold +0.168 ns | setup +20.86 ns, hold +0.167 ns |
+| Utilization (own check) | 52% routed | 52.7% (576,348 um2 of cells) | 52.7% | 52.7% | 52.2% (551,432 um2) | 52.2% | 52.2% |
 | Outline | about 3.5:1, frozen at RTL freeze; die at most 2,640,000 um2 (derivative: goal 2,430,000) | 3,009.12 x 876.96 um, 212 pins | the same | the same | 2,804.16 x 816.48 um, 212 pins | the same | the same |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; nothing on TopMetal2 | met; only Metal1 to Metal5 and Via1 to Via4 differ from the base | met | met | met; only Metal1 to Metal5 and Via1 to Via4 differ from the base | met |
-| Static IR drop | 3% per rail | 0.057% | 0.057% | 0.057% | 0.065% | 0.065% | 0.065% |
-| Clock skew and SRAM clock slew, slow (own check) | 0.3 ns skew, 0.2 ns SRAM clock slew | 0.201 ns, 0.128 ns | 0.201 ns, 0.128 ns | 0.201 ns, 0.128 ns | 0.234 ns, 0.134 ns | 0.233 ns, 0.134 ns | 0.234 ns, 0.134 ns |
+| Static IR drop | 3% per rail | 0.052% | 0.052% | 0.052% | 0.052% | 0.053% | 0.052% |
+| Clock skew and SRAM clock slew, slow (own check) | 0.3 ns skew, 0.2 ns SRAM clock slew | 0.257 ns, 0.127 ns | 0.247 ns, 0.127 ns | 0.253 ns, 0.127 ns | 0.219 ns, 0.129 ns | 0.220 ns, 0.131 ns | 0.217 ns, 0.132 ns |
 | Sustained stream | 3,300 Mb/s, no overrun | 3,300 Mb/s, 0 blocks lost | the same | the same | the same | the same | the same |
 | Trigger latency | at most 6 sample cycles | 4 | 4 | 4 | 4 | 4 | 4 |
-| ECO size: added, moved (removed, resized), nets rerouted | at most 150 added, 300 moved | - | 0, 0 (0, 0), 536 | 48, 2 (70, 10), 436 | - | 0, 0 (0, 0), 477 | 75, 0 (69, 0), 412 |
-| Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,407 cells at six stages, and the pool | 21,444 cells | 21,444 cells | 20,997 cells at six stages, and the pool | 21,042 cells | 21,042 cells |
-| Scan (own check) | full scan | 4,999 flops in eight chains | the same chains | the same chains | 4,875 flops in eight chains | the same chains | the same chains |
-| Coverage, mutants (sign-off) | 90% lines and branches; 26 of 30 and 14 of 20 | 97.2% / 94.7%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 | 97.2% / 94.7%; 27 of 30, 18 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 |
+| ECO size: added, moved (removed, resized), nets rerouted | at most 150 added, 300 moved | - | 0, 0 (0, 0), 526 | 60, 0 (68, 2), 459 | - | 0, 0 (0, 0), 493 | 77, 0 (69, 0), 427 |
+| Size | about 31,000 cells (estimate), 2 to 6 trigger stages | 21,397 cells at six stages, and the pool | 21,520 cells | 21,520 cells | 21,037 cells at six stages, and the pool | 21,048 cells | 21,048 cells |
+| Scan (own check) | full scan | 4,997 flops in eight chains | the same chains | the same chains | 4,875 flops in eight chains | the same chains | the same chains |
+| Coverage, mutants (sign-off) | 90% lines and branches; 26 of 30 and 14 of 20 | 97.2% / 94.7%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 18 of 20 | 97.2% / 94.8%; 27 of 30, 18 of 20 | 97.2% / 94.7%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 | 97.2% / 94.8%; 27 of 30, 17 of 20 |
 
 Setup and hold at every corner, worst over both clocks, in ns:
 
 | Mode, corner | Released: base | Released: ECO | Released: fallback | Derivative: base | Derivative: ECO | Derivative: fallback |
 |---|---|---|---|---|---|---|
-| func, slow | setup +0.783, hold +0.084 | setup +0.215, hold +0.080 | setup +0.431, hold +0.082 | setup +0.487, hold +0.248 | setup +0.217, hold +0.272 | setup +0.487, hold +0.258 |
-| func, typ | setup +1.240, hold +0.108 | setup +1.215, hold +0.161 | setup +1.238, hold +0.107 | setup +1.552, hold +0.152 | setup +1.551, hold +0.164 | setup +1.551, hold +0.158 |
-| func, fast | setup +1.488, hold +0.040 | setup +1.472, hold +0.052 | setup +1.487, hold +0.040 | setup +1.709, hold +0.094 | setup +1.709, hold +0.096 | setup +1.709, hold +0.097 |
-| shift, slow | setup +1.096, hold +0.084 | setup +0.644, hold +0.080 | setup +0.818, hold +0.082 | setup +1.400, hold +0.248 | setup +0.787, hold +0.272 | setup +1.399, hold +0.258 |
-| shift, typ | setup +1.431, hold +0.108 | setup +1.412, hold +0.161 | setup +1.430, hold +0.107 | setup +1.638, hold +0.152 | setup +1.637, hold +0.164 | setup +1.637, hold +0.158 |
-| shift, fast | setup +1.615, hold +0.040 | setup +1.601, hold +0.052 | setup +1.614, hold +0.040 | setup +1.765, hold +0.094 | setup +1.765, hold +0.096 | setup +1.765, hold +0.097 |
+| func, slow | setup +0.831, hold +0.195 | setup +0.165, hold +0.197 | setup +0.317, hold +0.196 | setup +0.420, hold +0.206 | setup +0.276, hold +0.219 | setup +0.420, hold +0.223 |
+| func, typ | setup +1.283, hold +0.108 | setup +1.283, hold +0.110 | setup +1.283, hold +0.109 | setup +1.134, hold +0.133 | setup +1.126, hold +0.140 | setup +1.134, hold +0.144 |
+| func, fast | setup +1.527, hold +0.033 | setup +1.527, hold +0.033 | setup +1.527, hold +0.033 | setup +1.422, hold +0.083 | setup +1.418, hold +0.083 | setup +1.422, hold +0.083 |
+| shift, slow | setup +1.170, hold +0.195 | setup +0.825, hold +0.197 | setup +0.580, hold +0.196 | setup +0.810, hold +0.206 | setup +0.276, hold +0.219 | setup +0.812, hold +0.223 |
+| shift, typ | setup +1.489, hold +0.108 | setup +1.489, hold +0.110 | setup +1.489, hold +0.109 | setup +1.265, hold +0.133 | setup +1.258, hold +0.140 | setup +1.266, hold +0.144 |
+| shift, fast | setup +1.661, hold +0.026 | setup +1.661, hold +0.028 | setup +1.661, hold +0.027 | setup +1.512, hold +0.083 | setup +1.508, hold +0.083 | setup +1.513, hold +0.083 |
 
 The metal-only ECO revisions give up setup against their bases at the slow corner in `func`
-(the released design 0.57 ns, the derivative 0.27 ns). Their worst paths run through the change's select logic on spares and through the
-base gates whose loads it grew (`runs/release_1_5.rst`). The fallbacks, with added cells beside
-their loads, give up little.
+(the released design 0.67 ns, the derivative 0.14 ns). The released ECO's worst path runs from
+`channel_code` through the change's valid sample count logic on spares (`runs/release_1_6.rst`).
+The fallbacks, with added cells beside their loads, give up less. The derivative's new base holds
+551,432 um2 of cells and draws 20.74 mW, against 535,731 um2 and 19.05 mW in release 1.5: its
+timing repair added about 1,080 buffers more and its clock tree about 120 buffers more, from the
+same flow settings; the cause was not traced further.
 
 ## Earlier releases
 
@@ -135,6 +128,7 @@ Each release's figures, trials and fresh runs stand in its run record.
 
 | Release | Commit | What it did | Record |
 |---|---|---|---|
+| 1.5 | 3a9eda5 | six RTL repairs, both designs laid out again, shared SRAM tie cells | `runs/release_1_5.rst` |
 | 1.4.1 | 84c2468 | the derivative's hand-off: extra DRC and antenna runs, hold repair on the routed extraction | `runs/release_1_4_1.rst` |
 | 1.4 | e97338b | the compact derivative on four 512x32 SRAMs, both revisions | `runs/release_1_4.rst` |
 | 1.3 | 64d12c7 | a spare pool in the base revision and the ECO revision in metal alone | `runs/release_1_3.rst` |
@@ -143,27 +137,33 @@ Each release's figures, trials and fresh runs stand in its run record.
 
 ## Status
 
-Closed: release 1.5 repairs the six RTL faults, with a failing-then-passing test for each, and
-all six configurations of both designs are laid out again from the repaired RTL and signed off
-with the locked limits compared; the released design's three configurations at 3a9eda5 and the
-derivative's at ec33771 and 37fa7c4, on the same derivative layouts. The floorplan check passes on
-both designs' placements, CI passes, and `tb/pending` is empty. Both metal-only ECO revisions add
-and move no cell. Sign-off's check against the RTL is not waived: it passes on every
-configuration, with `patience = 16` on the four ECO configurations. All six configurations passed `signoff run --release`.
+Closed: release 1.6 repairs the sample reset fault with a failing-then-passing test, corrects the
+first-request budget, and lays out all six configurations of both designs again and signs them
+off at 23f87c6 with the locked limits compared (SIGNOFF PASS). The floorplan check passes on both
+designs' placements, CI passes, and `tb/pending` is empty. Both metal-only ECO revisions add and
+move no cell. Sign-off's check against the RTL is not waived: it passes on every configuration,
+with `patience = 16` on the four ECO configurations. The release runs (`signoff run --release`)
+were not repeated for release 1.6.
 
 Open points, each with its reason:
 
+- A sample reset that falls within 5 ns of the edge that ends the cycle in which an ARM acts
+  clears the ARM's status record before it leaves the sample domain: the ARM leaves no trace and
+  no status packet is sent, though the host's configuration packet was acknowledged. Between
+  5 ns and 40 ns the outcome depends on the clocks' phase and on metastability; without
+  metastability the record is taken from 24 ns, before `trig_out` can rise (29 ns). The sample
+  side holds the only evidence of the ARM, and its reset clears it asynchronously, so the window
+  cannot close in this design; the specification and the interface state it.
 - The metal-only ECO revisions close setup with a few tenths of a nanosecond in hand
-  (+0.215 ns on the released design, +0.217 ns on the derivative at slow in `func`). Their
-  greedy rounds follow the base's routes and keep the last round, not the best, so a small change
-  of the base moves the result by tenths of a nanosecond (the released design's second base
-  started the old repair at -0.049 ns); a later change in metal alone must be judged by a whole
-  trial run on the base it meets.
+  (+0.165 ns on the released design, +0.276 ns on the derivative at slow in `func`). Their greedy rounds follow the base's routes and keep the last
+  round, not the best, so a small change of the base moves the result by tenths of a nanosecond
+  (on release 1.6's first base the released design's stage ended at -0.623 ns); a later change in
+  metal alone must be judged by a whole trial run on the base it meets.
 - The released design's metal-only repair (`ECO_REPAIR_BASE`) also mends base gates, buffers
-  loaded drive-1 gates and splits far loads; the derivative's metal-only revision is built
-  without it, and its layouts are those of the first sign-off of this release. The derivative
-  keeps one tie cell for each SRAM constant pin, and its placements have no gap-mouth
-  blockages, since it has no centre gaps.
+  loaded drive-1 gates and splits far loads, its pool has a NAND2 cluster at the valid sample
+  count, and its fallback buffers the change's far gates on base nets; the derivative is built
+  without these. The derivative keeps one tie cell for each SRAM constant pin, and its
+  placements have no gap-mouth blockages, since it has no centre gaps.
 - The ECO stage's bands are cut by height, with the core east of the SRAMs as a band of its own
   where the SRAMs end short of the core's east edge. The spare table (`scripts/spare_table.py`)
   still counts the pool by height alone.
@@ -210,7 +210,11 @@ Open points, each with its reason:
   netlist simulations do not run it, because it watches the capture control from its own top.
 - Density is not checked on the block: both designs are delivered without fill, and the chip's
   fill step and density check judge it on the filled chip (`doc/integration.rst`, Metal fill
-  and density). The kit's extra DRC rules (`make drc-extra`, outside `make signoff` and CI) did not finish on the GDS of release 1.5: the run was stopped after 52 minutes to free memory. Its stricter antenna deck finished on the released design's three GDS files with no marker; the derivative's were not checked. Both decks found no marker on release 1.4.1's derivative and on release 1.3's released base and ECO revision.
+  and density). The kit's extra DRC rules and the stricter antenna deck (`make drc-extra`,
+  outside `make signoff` and CI) were not run on the GDS of release 1.6. On release 1.5 the
+  extra rules did not finish (stopped after 52 minutes to free memory) and the antenna deck
+  found no marker on the released design's three GDS files; both decks found no marker on
+  release 1.4.1's derivative and on release 1.3's released base and ECO revision.
 - The static IR drop assumes the chip's TopMetal2 straps at the pitch and offsets that
   `doc/integration.rst` states.
 - A gap of 2^24 cycles in `sample_valid`, and a whole block at the largest decimation ratio,
@@ -230,8 +234,8 @@ The test command is `make ci` (run by `.ci/run`).
 | `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the gate-copy, spare-mapping and STOP-sweep cases, the cases of the extra-DRC summary, of the survivor match and of the final DEF's read back, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation; then the same for the compact derivative (`make ci-compact`), with the ring case of review row C3 |
 | `make gds` | the base revision from synthesis to GDS, each stage redone when its inputs' content changes; the final DEF is read back and extracted, and a net with a pin apart has its paths reordered |
 | `make eco-gds` | the ECO revision in metal alone: the patches of `eco/` applied to a copy, its synthesis, the timed mapping of the change onto spare types, and the ECO stage on the base revision's final layout; `ECO_VARIANT=fallback` builds the all-layer fallback |
-| `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the survivors of the base run's mutant draw against the proofs, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); for the released design also the comparison of its final DEFs with release 1.5's; `DESIGN=titlis_lac_compact` for the derivative |
-| `make released-defs` | the released design's base, ECO and fallback rebuilt and their final DEFs compared with release 1.5's digests |
+| `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the survivors of the base run's mutant draw against the proofs, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); for the released design also the comparison of its final DEFs with release 1.6's; `DESIGN=titlis_lac_compact` for the derivative |
+| `make released-defs` | the released design's base, ECO and fallback rebuilt and their final DEFs compared with release 1.6's digests |
 | `make compact-slot-case` | the bench on a derivative whose macros hold slots 2k and 2k+1, which must fail at 16 channels and ratio 1 (review row C3) |
 | `make views-all` | GDS, netlist, LEF, Liberty and SPEF at three corners, and an SDC per mode, for both revisions, with the outline and pin comparison |
 | `make path-table`, `make path-table-cases` | the worst setup paths per clock and the worst hold path of a sign-off run (`REVISION_SIGNOFF`), with stage counts and SRAM row crossings, as an RST table for the run record; the cases show it failing on a folder without its timing section and on a cut report line |
@@ -244,6 +248,7 @@ The test command is `make ci` (run by `.ci/run`).
 | `make model`, `make mutant-proofs` | the two protocol models and the mutant proofs (outside CI; `DESIGN=titlis_lac_compact` runs the same proofs from the derivative's build folder) |
 | `make mutant-survivors`, `make mutant-survivors-cases` | the survivors of a sign-off run's mutant draw (`SURVIVOR_REPORT`, by default the base revision's run of `make signoff`) matched with the proof cases and with the listed reasons in `tests/mutants/unproved.toml`, and a report with an unproved survivor that must fail it |
 | `make drc-extra`, `make drc-extra-cases` | the kit's extra DRC rules (through `signoff run signoff/DESIGN_drc.toml --only drc`) and the stricter antenna deck on the final GDS of the base, metal-only ECO and fallback, six runs side by side on pinned cores (`DRC_EXTRA_JOBS`, by default `base:0-2:9 eco:3-5:10 eco_fallback:6-8:11`), outside CI; about an hour; the cases show the summary failing on a marker, a DRC count, a missing report, a changed GDS and a deck it cannot edit |
+| `make probe-reset-sweep`, `make probe-first-request`, `make probe-budget` | bench runs that measure rather than check, from the patches in `tests/probes/`: sample resets swept over the 56 ns after an ARM's edge at eight phases; the first request held to a time after the trigger at windows 4 and 0; the answer to a first request and an ACK's way to the writer in six runs (outside CI; a few minutes each) |
 | `make hold-estimate` | one hold path at the fast corner (`HOLD_FROM`, `HOLD_TO`) timed with the global routes' wire estimate and with the routed extraction (outside CI) |
 
 `build/` holds every result and is not committed; it may be a link to a larger disk.
@@ -252,7 +257,7 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `titlis_lac` (base revision; changed after freeze by the fix in `runs/link_fix.rst`, the clock gates of release 1.2 and the repairs of release 1.5; `ring_sram_pair` is the derivative's ring) |
+| `rtl/` | SystemVerilog, one module per file, top `titlis_lac` (base revision; changed after freeze by the fix in `runs/link_fix.rst`, the clock gates of release 1.2 and the repairs of releases 1.5 and 1.6; `ring_sram_pair` is the derivative's ring) |
 | `compact/` | the derivative's design files, its floorplan, grid and placement hooks, flow settings and ring case |
 | `tb/`, `model/` | the self-checking testbench and its reference model |
 | `eco/` | the ECO revision's RTL and bench patches, its design file, and the ECO stage's scripts |
@@ -264,4 +269,4 @@ The test command is `make ci` (run by `.ci/run`).
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 | `tools/` | everything that names the implementation tools |
-| `tests/` | the own checks' harnesses, the mutant proofs (`tests/mutants/`, `tests/open/`) and, in `tests/cases/`, the inputs they are run on |
+| `tests/` | the own checks' harnesses, the mutant proofs (`tests/mutants/`, `tests/open/`), the probes' bench patches (`tests/probes/`) and, in `tests/cases/`, the inputs they are run on |
