@@ -508,6 +508,19 @@ gate-copy-cases:
 		cat $(BUILD)/gate-copy-cases/check.txt; \
 		test $$status -eq 1 && grep -q '^FAIL  u_unit.u_gate.u_cell_north_2_1/GATE' $(BUILD)/gate-copy-cases/check.txt
 
+# BULK-IN FLOW CONTROL CASE
+# After an NRDY the Bulk-IN endpoint sends nothing but ERDY until the host's next ACK. A copy
+# whose window is loaded in every cycle but an ACK's keeps its window through the NRDY and sends
+# the next block at once; the host's check of the rule must fail the workload run on it.
+# NRDY_CASE_PATCH= runs the same case on the RTL as it is, where it must fail.
+NRDY_CASE_DIR = $(BUILD)/cases/bulk-in-nrdy
+NRDY_CASE_PATCH ?= tests/cases/bulk_in_window_inverted.patch
+.PHONY: bulk-in-nrdy-case
+bulk-in-nrdy-case:
+	python3 scripts/bench_case.py --design $(DESIGN_FILE) $(addprefix --model ,$(CELL_MODELS)) \
+		--simulator "$(PIN) $(SIMULATE)" --patch "$(NRDY_CASE_PATCH)" --test workload \
+		--expect "Bulk-IN data packet after NRDY with no ACK since" --out $(NRDY_CASE_DIR)
+
 # EARLY SIGN-OFF
 # Sign-off empties its own folder, so the stamps stand beside it.
 EARLY_DIR = $(BUILD)/signoff-early
@@ -524,7 +537,7 @@ $(BUILD)/stamps/early.passed: $(BUILD)/stamps/early.sum
 # CONTINUOUS INTEGRATION
 # The lock, the bench with its coverage and mutants, then the flow through placement with its checks.
 FUNCTION_DIR = $(BUILD)/ci/function
-CI_TARGETS = function gate-copy-cases eco-remap-cases eco-stop-sweep eco-stop-sweep-cases \
+CI_TARGETS = function bulk-in-nrdy-case gate-copy-cases eco-remap-cases eco-stop-sweep eco-stop-sweep-cases \
 	drc-extra-cases mutant-survivors-cases readback-cases place place-check equiv early xsim ci-compact
 .PHONY: ci ci-compact check-tools function model
 ci:
