@@ -145,7 +145,26 @@ move no cell. Sign-off's check against the RTL is not waived: it passes on every
 with `patience = 16` on the four ECO configurations. The release runs (`signoff run --release`)
 were not repeated for release 1.6.
 
+After release 1.6 the bench's host fails a Bulk-IN data packet that follows an NRDY before the
+host's next ACK (*Titlis-LAC interface*, Bulk-IN transfer). A copy of the RTL whose window update
+at an ACK is inverted passed every test before; it now fails every run of the base, ECO and
+derivative benches, on this error alone, and `make bulk-in-nrdy-case` shows it in CI
+(`runs/bulk_in_nrdy.rst`). The RTL and the layouts did not change: the released design's final
+DEFs rebuilt at 20a08b9 equal release 1.6's digests. With the new bench, `make signoff`'s parts
+for both designs ran at 20a08b9 without `--record` (three configurations side by side per design,
+cores 0-4, 5-9 and 10-14): SIGNOFF PASS on all six configurations (30, 31 and 31 checks for each design; a plain run passes the same checks as a `--record` run and `record` too); every figure of the tables above came out the
+same, the survivors are release 1.6's six (5 proved, mutant 4 listed), and the own checks, scan
+and four-state simulations, ECO cases and views passed. CI (`.ci/run`, empty HOME, clean clone of
+20a08b9) passed 15 of 15 targets in 25 minutes.
+
 Open points, each with its reason:
+
+- The host's NRDY check takes an NRDY as the answer to every Bulk-IN ACK that the host sent
+  before the NRDY arrived. An ACK that crossed an NRDY on the link would make it fail a correct
+  block. Read from the host model, only a test that starts Bulk-IN while an NRDY is on its way
+  could send one; the bench starts Bulk-IN after the reset and once in the ep0 run, and no run
+  met such a crossing (the runs of `runs/bulk_in_nrdy.rst`, sign-off's netlist runs from random
+  starts, CI).
 
 - A sample reset that falls within 5 ns of the edge that ends the cycle in which an ARM acts
   clears the ARM's status record before it leaves the sample domain: the ARM leaves no trace and
@@ -231,11 +250,12 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the gate-copy, spare-mapping and STOP-sweep cases, the cases of the extra-DRC summary, of the survivor match and of the final DEF's read back, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation; then the same for the compact derivative (`make ci-compact`), with the ring case of review row C3 |
+| `make ci` | the lock, design, bench, coverage and mutation checks of `signoff`, the Bulk-IN flow control case, the gate-copy, spare-mapping and STOP-sweep cases, the cases of the extra-DRC summary, of the survivor match and of the final DEF's read back, then synthesis, floorplan and placement (with the spare pool), the floorplan check, the equivalence check, the early sign-off run and the four-state reset simulation; then the same for the compact derivative (`make ci-compact`), with the ring case of review row C3 |
 | `make gds` | the base revision from synthesis to GDS, each stage redone when its inputs' content changes; the final DEF is read back and extracted, and a net with a pin apart has its paths reordered |
 | `make eco-gds` | the ECO revision in metal alone: the patches of `eco/` applied to a copy, its synthesis, the timed mapping of the change onto spare types, and the ECO stage on the base revision's final layout; `ECO_VARIANT=fallback` builds the all-layer fallback |
 | `make signoff` | both revisions and the fallback to GDS, the sign-off command on each, the own checks, the survivors of the base run's mutant draw against the proofs, the ECO's own cases and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); for the released design also the comparison of its final DEFs with release 1.6's; `DESIGN=titlis_lac_compact` for the derivative |
 | `make released-defs` | the released design's base, ECO and fallback rebuilt and their final DEFs compared with release 1.6's digests |
+| `make bulk-in-nrdy-case` | the workload run on a copy of the RTL whose Bulk-IN window update at an ACK is inverted, which must fail on the host's rule that nothing but ERDY follows an NRDY until the host's next ACK; `NRDY_CASE_PATCH=` runs it on the RTL as it is, where it must fail (`runs/bulk_in_nrdy.rst`) |
 | `make compact-slot-case` | the bench on a derivative whose macros hold slots 2k and 2k+1, which must fail at 16 channels and ratio 1 (review row C3) |
 | `make views-all` | GDS, netlist, LEF, Liberty and SPEF at three corners, and an SDC per mode, for both revisions, with the outline and pin comparison |
 | `make path-table`, `make path-table-cases` | the worst setup paths per clock and the worst hold path of a sign-off run (`REVISION_SIGNOFF`), with stage counts and SRAM row crossings, as an RST table for the run record; the cases show it failing on a folder without its timing section and on a cut report line |
