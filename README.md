@@ -152,7 +152,7 @@ derivative benches, on this error alone, and `make bulk-in-nrdy-case` shows it i
 (`runs/bulk_in_nrdy.rst`). The RTL and the layouts did not change: the released design's final
 DEFs rebuilt at 20a08b9 equal release 1.6's digests. With the new bench, `make signoff`'s parts
 for both designs ran at 20a08b9 without `--record` (three configurations side by side per design,
-cores 0-4, 5-9 and 10-14): SIGNOFF PASS on all six configurations (30, 31 and 31 checks for each design; a plain run passes the same checks as a `--record` run and `record` too); every figure of the tables above came out the
+cores 0-4, 5-9 and 10-14): SIGNOFF PASS on all six configurations (30, 31 and 31 checks for each design; a plain run counts one check more than a `--record` run); every figure of the tables above came out the
 same, the survivors are release 1.6's six (5 proved, mutant 4 listed), and the own checks, scan
 and four-state simulations, ECO cases and views passed. CI (`.ci/run`, empty HOME, clean clone of
 20a08b9) passed 15 of 15 targets in 25 minutes.
